@@ -1,0 +1,159 @@
+A-scan interface
+================
+
+The block has two clock domains. The camera stream arrives on ``cam_clk``
+from the camera receiver at the west edge, and the bins leave on
+``core_clk`` to the DMA engine at the east edge. Configuration rides the
+camera stream between frames. All registers are written by packets; none
+can be read back.
+
+Ports
+-----
+
+=================  ===  =====  ========  ====  ===============================================
+port               dir  width  clock     edge  function
+=================  ===  =====  ========  ====  ===============================================
+cam_clk            in   1                west  camera clock, 60 MHz
+cam_rst_n          in   1      async     west  camera-domain reset, active low
+cam_pixel          in   24     cam_clk   west  two pixels, the even one in [11:0]; or a packet word
+cam_line_valid     in   1      cam_clk   west  pixel pair or packet word valid
+cam_frame_valid    in   1      cam_clk   west  high across the lines of a frame, low between frames
+core_clk           in   1                south core clock, 120 MHz (125 MHz grade)
+core_rst_n         in   1      async     south core-domain reset, active low
+bin_value          out  16     core_clk  east  log2 of squared magnitude, unsigned, 11 fraction bits
+bin_index          out  9      core_clk  east  depth bin ``k``
+bin_tag            out  16     core_clk  east  line number within its frame
+bin_valid          out  1      core_clk  east  bin offered
+bin_ready          in   1      core_clk  east  bin accepted when high with ``bin_valid``
+scan_en            in   1                south shift enable
+test_mode          in   1                south reset synchronizer bypass
+scan_in            in   10               south chain inputs, chain 0 on cam_clk, 1 to 9 on core_clk
+scan_out           out  10               south chain outputs
+=================  ===  =====  ========  ====  ===============================================
+
+Input budgets are 6.7 ns on the camera inputs and 50% of the core period on
+``bin_ready``; the bin outputs are budgeted at 45% of the core period. All
+are counted from the mean clock arrival at the registers. ``scan_en`` and
+``test_mode`` are held low in functional mode.
+
+Camera stream
+-------------
+
+Each cycle with ``cam_line_valid`` high carries one 24-bit word. A burst is a
+run of such cycles. A burst that starts while ``cam_frame_valid`` is high is
+a line: a word is a pixel pair and counts only while both valid signals are
+high. A line of exactly 512 pairs (1,024 pixels) is processed. A line of any
+other length is dropped, although the background is still updated for its
+pairs ``q < 512``. A burst that starts while ``cam_frame_valid`` is low is a
+packet. A packet is dropped if ``cam_frame_valid`` rises before it ends.
+
+The line tag counts the line bursts of a frame from 0, starting at the rise
+of ``cam_frame_valid``, including dropped lines, so a dropped line's tag is
+missing from the bins.
+
+Lines and packets together may start at most once every 544 ``cam_clk``
+cycles. This is a rule for the sender; it keeps a free bank half ready at
+every start. A line or packet that finds no free half (because ``bin_ready``
+has been low and the core has fallen behind) is dropped whole.
+
+Bins
+----
+
+Each processed line gives 512 transfers on the bin port, one per bin ``k =
+0 .. 511``, in the order ``k = rev_10(t)`` for ``t = 0, 2, .., 1022`` (bit
+reversed: 0, 256, 128, 384, 64 and so on), each with the line's tag. Lines
+leave in the order in which they arrived. ``bin_valid`` stays high until the
+bin is taken, and the bin's fields hold meanwhile.
+
+Configuration packets
+---------------------
+
+A packet is a header word and then ``length`` data words.
+
+=========  ========  =========================================================
+bits       field     meaning
+=========  ========  =========================================================
+[23:22]    target    0 cam registers, 1 core registers, 2 PHASE, 3 DISP
+[21:18]    reserved  ignored
+[17:9]     address   first register or table entry
+[8:0]      length    number of data words, 0 to 511
+=========  ========  =========================================================
+
+A packet with a different number of data words is dropped whole, and so is
+one of more than 512 words. A register packet writes data word ``i`` to
+register ``address + i``; addresses beyond the map are ignored. A table
+packet writes entry ``address + i`` from data words ``3i``, ``3i + 1`` and
+``3i + 2``: bits ``[23:0]``, ``[47:24]`` and ``[63:48]`` of the entry, the
+last from bits ``[15:0]`` of its word. A trailing part of an entry (fewer
+than three words) is ignored, as are entries beyond the table. PHASE (64
+entries, 192 words) loads in one packet and DISP (512 entries, 1,536 words)
+in four.
+
+Cam register packets take effect when the packet ends. Core register and
+table packets pass through a bank half, so they stay in order with the lines:
+they are applied once the line before them has left the dispersion stage
+and before the line after them starts.
+
+Registers
+---------
+
+==============  ======  ============  ======  ========  =================================================
+register        target  address       bits    default   function
+==============  ======  ============  ======  ========  =================================================
+BG_STEP         cam     0             [7:0]   4         background step in sixteenths of a pixel
+CONTROL         cam     1             [0]     0         RESEED: write 1 to seed the background again
+X0_LO, X0_HI    core    0, 1          [23:0]  0         initial position ``x(0)``, 48 bits, 36 fraction bits
+D1_LO, D1_HI    core    2, 3          [23:0]  2**36     first difference (default 1.0)
+D2_LO, D2_HI    core    4, 5          [23:0]  0         second difference
+D3_LO, D3_HI    core    6, 7          [23:0]  0         third difference
+ZERO_BINS       core    8             [8:0]   8         bins ``k`` below this are sent as zero
+MEAN_ENABLE     core    9             [0]     1         subtract the line mean at the gather
+==============  ======  ============  ======  ========  =================================================
+
+``RESEED`` is a command: it reads as no state, and the background seeds from
+the next full line. PHASE and DISP keep their contents through either reset
+and hold unknown values after power-up, so they must be loaded before the
+first line.
+
+Resets
+------
+
+``cam_rst_n`` and ``core_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. In ``test_mode`` the
+synchronizers are bypassed.
+
+While the cam domain is in reset the camera inputs are ignored. After its
+release, packets are accepted from the first rise of ``cam_line_valid`` while
+``cam_frame_valid`` is low, and lines from the next rise of
+``cam_frame_valid``; a level already high at the release is not a rise.
+
+A cam reset alone:
+
+* drops the line or packet being written and restores the cam registers;
+* clears both ``full`` flags and the sequence, and starts seeding the background;
+* waits, before reusing a half, until the reader's ``taken`` flag is seen
+  low, because the cam-side synchronizers of ``taken`` reset to one.
+
+A line that the reader has already taken is read whole. A line offered but
+not yet taken when the cleared ``full`` flag reaches the reader is dropped.
+
+A core reset alone loses every line in the core pipeline, empties the FIFO,
+holds ``bin_valid`` low and returns the core registers to their defaults.
+The halves that the reader held are released. A line still offered by the
+writer is taken after the reset.
+
+Where requests meet
+-------------------
+
+* Writer and reader never share a half: the handshake gives a half to one
+  side at a time.
+* Both halves full: the reader takes the older by sequence. A new line then
+  finds no free half and is dropped.
+* A packet and a line: a core register or table packet is applied between
+  the line before it and the line after it, whatever their timing.
+* PHASE and DISP writes never meet a read, because packets wait for the
+  dispersion stage to empty.
+* Within a table packet, a later write to the same entry wins.
+* In the FFT rings, each port reads the address after the one it writes.
+* A transfer on the bin port and a push into the FIFO in the same cycle are
+  both taken.
