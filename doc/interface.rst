@@ -49,7 +49,8 @@ packet. A packet is dropped if ``cam_frame_valid`` rises before it ends.
 
 The line tag counts the line bursts of a frame from 0, starting at the rise
 of ``cam_frame_valid``, including dropped lines, so a dropped line's tag is
-missing from the bins.
+missing from the bins. The tag wraps modulo 2**16. The first line after a cam
+reset or a ``RESEED`` command seeds the background, and its bins are all zero.
 
 Lines and packets together may start at most once every 544 ``cam_clk``
 cycles. This is a rule for the sender; it keeps a free bank half ready at
@@ -79,8 +80,9 @@ bits       field     meaning
 [8:0]      length    number of data words, 0 to 511
 =========  ========  =========================================================
 
-A packet with a different number of data words is dropped whole, and so is
-one of more than 512 words. A register packet writes data word ``i`` to
+A packet with a different number of data words is dropped whole. Since the
+length field can't exceed 511, this also drops every packet of more than 512
+words. A register packet writes data word ``i`` to
 register ``address + i``; addresses beyond the map are ignored. A table
 packet writes entry ``address + i`` from data words ``3i``, ``3i + 1`` and
 ``3i + 2``: bits ``[23:0]``, ``[47:24]`` and ``[63:48]`` of the entry, the

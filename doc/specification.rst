@@ -42,9 +42,11 @@ each pixel writes ``bg = 16*p`` and gives ``s = 0``. Seeding ends when a line
 with exactly 1,024 pixels has been written. The background is updated for
 every pixel pair that arrives while both ``cam_line_valid`` and
 ``cam_frame_valid`` are high and ``q < 512``, whether or not the line is
-later dropped. It holds in blanking.
+later dropped. It holds in blanking. A seeding line is still processed, so its bins all
+come out as zero.
 
-The line sum is the 26-bit signed sum of the 1,024 samples ``s``. The line
+The line sum is the 26-bit signed sum of the 1,024 samples ``s``, which can't
+overflow. The line
 mean is ``mean = sum >>> 10`` when ``MEAN_ENABLE`` is set and 0 otherwise.
 
 k-remap
@@ -74,7 +76,11 @@ For ``k = 0 .. T-1`` the tap is
 * ``tap_k = 0`` otherwise,
 
 and the interpolated sample is ``y = sat_16(round_(W-2)(sum_k w_k * tap_k))``,
-in the same units as ``s``.
+in the same units as ``s``. PHASE entry ``ph`` holds the weights for a sample
+position ``ph/64`` of a pixel past the window's reference pixel (``base + T/2 -
+1`` for an even ``T``, ``base + (T - 1)/2`` for an odd one). The tables in
+``model/`` are a Kaiser-windowed sinc whose weights at each phase sum to exactly
+1.0, so phase 0 passes a sample through unchanged.
 
 Dispersion
 ~~~~~~~~~~
@@ -82,7 +88,7 @@ Dispersion
 DISP entry ``a`` holds the phasors of samples ``2a`` and ``2a + 1``: bits
 ``[15:0]`` and ``[31:16]`` are ``c`` and ``s`` of sample ``2a``, bits
 ``[47:32]`` and ``[63:48]`` those of sample ``2a + 1``, each signed with 15
-fraction bits. The complex sample is ``re = sat_14(round_17(y*c))``, ``im =
+fraction bits (1.0 is stored as 32767). The complex sample is ``re = sat_14(round_17(y*c))``, ``im =
 sat_14(round_17(y*s))``.
 
 FFT
@@ -273,3 +279,111 @@ Every macro sits behind a wrapper for its type (``sram_2p_512x32``,
 ``sram_2p_256x32``, ``sram_1p_64x64``, ``sram_1p_512x64``), with BIST inputs
 tied off and ``A_DLY``, ``B_DLY`` tied to 1. PHASE and DISP keep their
 contents through a reset and must be loaded before the first line.
+
+Clocks, resets and crossings
+----------------------------
+
+========  =========  ==========  ============  ==================================
+clock     period     grade       entry         sinks
+========  =========  ==========  ============  ==================================
+core_clk  8.333 ns   120 MHz     south, middle core units, bank port B, PHASE, DISP, FFT rings
+core_clk  8.0 ns     125 MHz     (timing ECO)  the same
+cam_clk   16.666 ns  60 MHz      west          cam units, BG, bank port A
+both      40 ns      scan shift  as above      every scan flop
+========  =========  ==========  ============  ==================================
+
+The two clocks are asynchronous. Data cross from ``cam_clk`` to ``core_clk``
+only through the bank SRAMs and the half descriptors. ``full`` crosses to the
+core and ``taken`` back to the camera side through two-stage synchronizers;
+the descriptors and the bank words are qualified data, stable from ``full``
+rising until ``taken`` is seen. Every crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` of 8.0 ns with ``set_false_path
+-hold``, so a bank word or descriptor bit arrives within one core period of
+the later ``full`` edge and two synchronizer stages follow it.
+
+Each domain has its own reset, asserted asynchronously and released through
+a reset synchronizer. In ``test_mode`` the synchronizers are bypassed so that
+the tester controls the resets during scan capture.
+
+Scan
+----
+
+Every flop is a mux-D scan flop (``sg13g2_sdfrbpq_1``), inserted after the
+floorplan and stitched by location after the first global placement into ten
+chains of at most 1,000 flops. Chain 0 holds the cam domain's flops and
+chains 1 to 9 the core domain's, so each chain has one clock. No chain ends
+on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
+the ``clock_gate`` wrapper with ``scan_en`` on their test enable, so every
+gated flop shifts. The FFT's flop delays, the FIFO and the configuration
+registers are gated by their enables, which also removes their hold muxes.
+
+Timing budgets
+--------------
+
+SRAM reads are registered at the pins. At the slow corner with 5% derate,
+0.32 ns of scan-flop setup and the setup uncertainty, before wire and clock
+skew, they leave:
+
+========================================  ============  ==========
+path                                      at 8.333 ns   at 8.0 ns
+========================================  ============  ==========
+FFT_D512 to its capture register          0.87 ns       0.54 ns
+BANK0-3, FFT_D256, FFT_D128 to capture    2.25 ns       1.92 ns
+PHASE to capture                          2.36 ns       2.02 ns
+DISP, multicycle of two                   9.2 ns        8.5 ns
+========================================  ============  ==========
+
+FFT_D512 binds. Its capture registers are placed at its pins, and its clock
+pin may be tapped up to 0.3 ns ahead of their clocks. Every other
+register-to-register path is pipelined for 8.0 ns, because the 125 MHz grade
+may add no flop. The insertion delay of each clock is at most 3.0 ns and its
+skew at most 0.6 ns over every sink, SRAM clock pins included, so an early
+SRAM tap counts inside the 0.6 ns.
+
+Floorplan
+---------
+
+The core holds 1.08 mm2 of macros and about 0.73 mm2 of standard cells.
+Utilization is cell and macro area over core area, so 54% gives about 3.35
+mm2, a first core of about 2,270 x 1,480 um (1.53:1). The outline is fixed at
+RTL freeze from the measured area at 54%, keeping this arrangement. Macros
+are not rotated, and their pins, all on one long edge, face a logic channel.
+
+==================  ============================  ================================================
+row, south first    orientation, pins face        west to east
+==================  ============================  ================================================
+D, south edge       MX, north                     free logic area, FFT_D128 at the east end
+channel 2                                         dispersion, FFT, log magnitude, FIFO, bin pins
+C, abutting B       R0, south                     DISP, FFT_D512, FFT_D256
+B                   MX, north                     PHASE, BANK2, BANK3
+channel 1, 250 um                                 ingest under BG, gather at the centre of the banks
+A, north edge       R0, south                     BG, BANK0, BANK1
+==================  ============================  ================================================
+
+Row B is the widest: PHASE (784.5 um), a 40 um gap, BANK2 (702.8 um), a 20 um
+gap and BANK3 (702.8 um) come to 2,250 um with the macros flush to the core's
+west edge, so the core must be at least 2,260 um wide. The stack is counted
+by column, because the macro heights differ. Under the east column (BANK1,
+BANK3, FFT_D256 and FFT_D128, each 137.0 um, and channel 1) it is 798 um,
+which leaves 682 um of channel 2 in a 1,480 um core. BANK0 and BANK1 sit over
+BANK2 and BANK3, so the four banks face one gather. The 40 um gap between
+PHASE, DISP and the macros east of them carries the interpolator output from
+channel 1 to channel 2 under a soft blockage. Halos between macros are at
+least 20 um.
+
+The camera pins and ``cam_clk`` are on the west edge beside BG, the bin pins
+on the east edge, and ``core_clk``, ``core_rst_n`` and the test pins on the
+south edge, ``core_clk`` at its middle. Signals are routed on Metal1 to
+Metal5. The power grid has Metal1 rails, Metal5 horizontal and TopMetal1
+vertical stripes, and Metal5 straps across every SRAM's Metal4 supply pins
+(``VDDARRAY!`` on VDD). The block's supply pins are its TopMetal1 stripes,
+where the chip's grid lands. The static drop is held to 3% per rail.
+
+Size
+----
+
+The planned size is about 33,000 placed standard cells (without fill, taps or
+decap, with scan), of which about 26,700 come from synthesis and the rest
+from the clock trees, repair and hold buffers. ``TAPS`` moves about 500 cells
+a tap. Both the synthesis and the first placement counts are recorded in
+``runs/``, and ``TAPS`` is set within 4 to 7 from the placed count.

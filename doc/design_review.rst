@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across the
+clock boundary and the corners, the clock and power plans, and the design's
+own hazards. Each fault below was shown with a failing case, and the
+specification carries its fix. R11 was found while the packet format was
+written down, and was reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - FFT_D512 as a 512-word ring read one address ahead, with the capture
+       register at the pins, pairs sample j with j + 513, so every bin is
+       wrong. A ring pointer restarted by the line's first flag corrupts 446
+       to 510 of the previous line's stage-1 differences for gaps of 64 to 0
+       cycles.
+     - high
+     - A delay of D words is a ring of D - k words, k counting the registers
+       in the loop. Ring pointers run freely; only butterfly and rotation
+       counters restart at the first flag.
+     - FFT unit test (``tests/units/fft``) with gaps of 0, 1, 2, 511, 512 and
+       513 cycles against the model; top-level runs with lines back to back.
+   * - R2
+     - With ``full`` kept through a cam reset, power-up from all ones offers
+       garbage halves. With it cleared, the writer's reset pointer overwrites
+       a half that the reader still reads while ``bin_ready`` is low.
+     - high
+     - A cam reset clears ``full`` and the sequence; the cam-side
+       synchronizers of ``taken`` reset to one; the writer takes any free
+       half; an offered line not yet taken is dropped, a taken one is read
+       whole.
+     - Bench run with a cam reset alone in mid-line, with ``bin_ready`` low
+       and high, and a line in the first cycle after release; gate-level
+       runs from all ones.
+   * - R3
+     - Packets sent in the blanking after a reset were ignored until the next
+       rise of ``cam_frame_valid``, so the first frame ran with power-up
+       tables and default registers.
+     - high
+     - Packets are accepted from the first rise of ``cam_line_valid`` with
+       ``cam_frame_valid`` low, lines from the next rise of
+       ``cam_frame_valid``.
+     - Bench runs that configure right after each reset and check the first
+       frame against the model.
+   * - R4
+     - DISP could not be loaded through one 512-word half, and a second
+       packet right after a frame's last line found both halves busy and was
+       dropped silently.
+     - high
+     - The header gives target, start address and length (at most 511 data
+       words); a length mismatch drops the packet; lines and packets together
+       start at most once every 544 cam cycles, a rule for the sender.
+     - Bench: full DISP and PHASE loads in the frame gap, a malformed and an
+       overlong packet, tables checked through the output.
+   * - R5
+     - Rows summed at their tallest macros came to 1,593 um against a 1,500
+       um core, and row B left under 10 um, so 54% could not be shown to fit.
+     - high
+     - The stack is counted by column, the core is about 2,270 x 1,480 um,
+       the channel heights are stated and the core is at least 2,260 um wide.
+     - Trial placement on the designed floorplan; the floorplan check script
+       measures utilization, channel widths and macro spacing.
+   * - R6
+     - A packet applied after line L left dispersion changed the zero-bin
+       count while L's first bins were still in the FFT.
+     - medium
+     - Every core register read after the line start travels with the line
+       in its information word, which each unit copies when the line's first
+       flag arrives; the FFT carries it in a queue.
+     - Bench: the zero-bin count and the mean removal changed between frames,
+       both lines checked.
+   * - R7
+     - The background write-back three cycles after the read was gated by the
+       current valid signals, so the last pixels of a line were never updated
+       after the seed line.
+     - medium
+     - The write-back is enabled by the arrival valid delayed through the
+       pipeline.
+     - Bench: background drift over many lines, checked against the model,
+       which covers the last pixels.
+   * - R8
+     - For an odd tap count a window placed at a fixed offset from floor(x)
+       is off centre for half of the phases.
+     - medium
+     - For an odd ``TAPS`` the base and phase come from x + 1/2.
+     - Interpolator unit test at ``TAPS`` 4, 5, 6 and 7 with phases on both
+       sides of one half; model tests at 5 and 7.
+   * - R9
+     - The limits had no cap on insertion delay or skew, and their ``bin_*``
+       entry also matched the input ``bin_ready``.
+     - medium
+     - The ``bin_*`` entries are explicit. Insertion and skew are measured by
+       the project's own script over every sink, SRAM clock pins included,
+       at every corner.
+     - The clock script on every tree, seen to fail once on a bad input.
+   * - R10
+     - The synthesis count was compared with the placed 33,000, which would
+       always force ``TAPS`` = 7 or a false size correction.
+     - medium
+     - 33,000 is a placed count; both counts are recorded, and ``TAPS`` is set
+       from the placed count.
+     - Synthesis and placement counts in ``runs/``.
+   * - R11
+     - A 64-bit table entry takes three 24-bit words, so DISP's 512 entries
+       need 1,536 data words, but three packets carry at most 1,533. Loaded
+       in three packets, the last entries of DISP were never written.
+     - medium
+     - DISP loads in four packets (128 entries, 384 data words each).
+     - Bench: full DISP load in four packets, checked through the output.

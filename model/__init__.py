@@ -1,0 +1,1 @@
+# A-scan reference model

@@ -1,0 +1,125 @@
+# Packets, tables and the line model
+
+import random
+
+import numpy as np
+
+from model import ascan_model as am
+
+
+def loaded_model(taps=am.TAPS, a2=0.0, a3=0.0):
+    model = am.AscanModel(taps)
+    for packet in am.table_packets(am.TARGET_PHASE, am.make_phase_table(taps)):
+        assert model.packet(packet)
+    for packet in am.table_packets(am.TARGET_DISP, am.make_disp_table(a2, a3)):
+        assert model.packet(packet)
+    return model
+
+
+# headers and packet sizes
+def test_header_fields():
+    word = am.header(3, 300, 384)
+    assert word >> 22 == 3 and (word >> 9) & 511 == 300 and word & 511 == 384
+    assert am.header(1, 0, 0) == 1 << 22
+
+
+def test_table_packets_round_trip():
+    rng = random.Random(20)
+    phase = [rng.randrange(1 << 64) for _ in range(am.PHASES)]
+    disp = [rng.randrange(1 << 64) for _ in range(am.DISP_ENTRIES)]
+    phase_packets = am.table_packets(am.TARGET_PHASE, phase)
+    disp_packets = am.table_packets(am.TARGET_DISP, disp)
+    assert len(phase_packets) == 1 and len(phase_packets[0]) == 193
+    assert len(disp_packets) == 4
+    assert all(len(p) <= 512 and all(0 <= w < 1 << 24 for w in p) for p in disp_packets)
+    model = am.AscanModel()
+    for packet in phase_packets + disp_packets:
+        assert model.packet(packet)
+    assert model.phase_table == phase
+    assert model.disp_table == disp
+
+
+def test_register_packets_round_trip():
+    registers = am.cubic_registers(1.25, 0.99, 1e-5, -1e-9)
+    words = am.core_register_words(registers['x0'], registers['d1'], registers['d2'], registers['d3'], 20, 0)
+    model = am.AscanModel()
+    for packet in am.register_packets(am.TARGET_CORE, 0, words):
+        assert model.packet(packet)
+    used = model.registers()
+    assert [used[n] for n in ('X0', 'D1', 'D2', 'D3')] == [registers[n] for n in ('x0', 'd1', 'd2', 'd3')]
+    assert used['ZERO_BINS'] == 20 and used['MEAN_ENABLE'] == 0
+    model.core_reset()
+    assert model.core == am.CORE_DEFAULTS
+    assert model.registers()['D1'] == 1 << 36
+
+
+def test_malformed_and_partial_packets():
+    model = am.AscanModel()
+    assert not model.packet([am.header(am.TARGET_CAM, 0, 2), 9])
+    assert not model.packet([am.header(am.TARGET_CAM, 0, 1), 9, 9])
+    assert model.cam['BG_STEP'] == 4
+    assert model.packet([am.header(am.TARGET_CAM, 0, 3), 0x1ff, 0, 5])
+    assert model.cam == {'BG_STEP': 0xff, 'CONTROL': 0}
+    assert model.packet([am.header(am.TARGET_CORE, 8, 4), 0x3ff, 0, 1, 2])
+    assert model.core['ZERO_BINS'] == 0x1ff and model.core['MEAN_ENABLE'] == 0
+
+    # trailing part of an entry and entries beyond the table
+    model.phase_table = [7] * am.PHASES
+    assert model.packet([am.header(am.TARGET_PHASE, 63, 8), 1, 2, 0x13, 4, 5, 6, 7, 8])
+    assert model.phase_table[63] == 1 | 2 << 24 | 0x13 << 48
+    assert model.phase_table[:63] == [7] * 63
+    assert model.packet([am.header(am.TARGET_PHASE, 2, 5), 1, 2, 3, 4, 5, 6][:6])
+    assert model.phase_table[2] == 1 | 2 << 24 | 3 << 48 and model.phase_table[3] == 7
+    assert model.packet([am.header(am.TARGET_DISP, 0, 0)])
+
+
+# whole lines
+def test_line_drop_tags_and_background():
+    rng = random.Random(21)
+    model = loaded_model()
+    model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])
+    before = list(model.bg)
+    short = [rng.randrange(1 << 24) for _ in range(100)]
+    assert model.line(short) is None
+    _, expected = am.background_line(before, short, 4, False)
+    assert model.bg == expected
+    result = model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])
+    assert result['tag'] == 2 and not result['seeded']
+    model.frame_start()
+    assert model.line([0] * am.PAIRS)['tag'] == 0
+
+
+def test_line_without_tables_is_refused():
+    model = am.AscanModel()
+    model.seeding = False
+    try:
+        model.line([0] * am.PAIRS)
+    except RuntimeError:
+        return
+    raise AssertionError('a line ran on unloaded tables')
+
+
+def test_line_peak_at_fringe_depth():
+    model = loaded_model()
+    n = np.arange(am.LINE)
+    flat = [int(1000) | int(1000) << 12] * am.PAIRS
+    model.line(flat)
+    pixels = np.round(1000 + 300 * np.cos(2 * np.pi * 77 * n / am.LINE)).astype(int)
+    result = model.line([int(pixels[2 * q]) | int(pixels[2 * q + 1]) << 12 for q in range(am.PAIRS)])
+    assert result['mean'] == 0
+    assert result['samples'][:4] == [int(8 * (p - 1000)) for p in pixels[:4]]
+    peak = result['bins'][int(np.argmax(result['values']))]
+    assert peak == 77
+    assert all(v == 0 for v, k in zip(result['values'], result['bins']) if k < 8)
+    assert len(result['values']) == len(result['bins']) == am.PAIRS
+    assert len(result['fft_re']) == len(result['y']) == len(result['positions']) == am.LINE
+
+
+def test_line_speed():
+    import time
+    model = loaded_model(a2=4.0, a3=-1.0)
+    rng = random.Random(22)
+    model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])
+    start = time.perf_counter()
+    model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])
+    assert time.perf_counter() - start < 0.5
