@@ -1,0 +1,2 @@
+rtl/log_magnitude.sv
+tests/units/out/tb_log_magnitude.sv
