@@ -1,0 +1,7 @@
++define+FUNCTIONAL
++define+TB_TAPS=6
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+rtl/sram_1p_64x64.sv
+rtl/interpolator.sv
+tests/units/datapath/tb_interpolator.sv

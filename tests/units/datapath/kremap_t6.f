@@ -1,0 +1,3 @@
++define+TB_TAPS=6
+rtl/kremap.sv
+tests/units/datapath/tb_kremap.sv
