@@ -1,0 +1,644 @@
+#!/usr/bin/env python3
+# Top-level testbench cases
+
+import copy
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import ascan_model as model  # noqa: E402
+
+CASES = os.path.join(ROOT, 'tests', 'cases')
+COMMAND = 'python3 tests/gen_cases.py'
+
+PAIRS = 512
+LINE_PERIOD = 544
+LIBRARY_LINES = 128
+
+# memory depths of tb/ascan_tb.sv
+STIM_DEPTH = 16384
+ENTRY_DEPTH = 256
+SLOT_DEPTH = 128
+
+# stimulus operations, decoded by the bench
+OP_END = 0
+OP_WORD = 1
+OP_IDLE = 2
+OP_FRAME = 3
+OP_LINE = 4
+OP_CAM_RESET = 5
+OP_CORE_RESET = 6
+OP_READY = 7
+OP_DROPS = 8
+
+# word option: cam_frame_valid rises with the word
+WORD_FRAME_HIGH = 3
+
+# line entry flags
+MAY_DROP = 1
+MUST_DROP = 2
+STEADY = 4
+TIMED = 8
+HAS_ALT = 16
+
+# bin_ready modes
+READY_HIGH = 0
+READY_LOW = 1
+READY_RANDOM = 2
+READY_ALTERNATE = 3
+
+NO_SLOT = 0xffff
+END_ENTRY = (1 << 64) - 1
+
+# x(n) of the spectrometer, in pixels
+REMAP = (4.0, 0.97, 2.0e-5, 1.0e-9)
+DISPERSION = (3.0, -1.2)
+DARK_PIXELS = 6
+
+
+# spectra
+def wavenumbers(coefficients):
+    # invert x(n) so that pixel i sits at resampled index k(i)
+    c0, c1, c2, c3 = coefficients
+    result = []
+    for pixel in range(2 * PAIRS):
+        n = float(pixel)
+        for _ in range(30):
+            f = c0 + c1 * n + c2 * n * n + c3 * n ** 3 - pixel
+            n -= f / (c1 + 2 * c2 * n + 3 * c3 * n * n)
+        result.append(n)
+    return result
+
+
+def make_library(seed=1):
+    rng = random.Random(seed)
+    k = wavenumbers(REMAP)
+    a2, a3 = DISPERSION
+    library = []
+    for index in range(LIBRARY_LINES):
+        # slow drift of source power, offset and sample position
+        power = 1700.0 * (1 + 0.06 * math.sin(2 * math.pi * index / 97))
+        offset = 180.0 + 25.0 * math.sin(2 * math.pi * index / 61)
+        centre = 520.0 + 12.0 * math.sin(2 * math.pi * index / 43)
+        motion = 3.0 * math.sin(2 * math.pi * index / 37)
+        reflectors = [(38.0 + motion, 0.3), (121.5 + motion, 0.12), (260.25 + motion, 0.04), (407.0, 0.012)]
+
+        # a specular line every so often drives the camera into clipping
+        if index % 23 == 11:
+            power *= 1.9
+            reflectors.append((74.0 + motion, 0.7))
+
+        pixels = []
+        for pixel in range(2 * PAIRS):
+            # masked pixels at the sensor edge read near zero
+            if pixel < DARK_PIXELS:
+                pixels.append(max(0, int(round(rng.gauss(2.0, 3.0)))))
+                continue
+            u = (k[pixel] - 512) / 512
+            envelope = power * math.exp(-((pixel - centre) / 330.0) ** 2)
+            phase = -(a2 * u * u + a3 * u ** 3)
+            fringe = sum(a * math.cos(2 * math.pi * z * k[pixel] / 1024 + phase) for z, a in reflectors)
+            value = offset + envelope * (1 + fringe) + rng.gauss(0, 18.0)
+            pixels.append(min(4095, max(0, int(round(value)))))
+        library.append([pixels[2 * q] | pixels[2 * q + 1] << 12 for q in range(PAIRS)])
+    return library
+
+
+def linear_phase_table(taps):
+    # two-tap linear interpolation, a second PHASE content for reloads
+    bits = model.weight_bits(taps)
+    one = 1 << (bits - 2)
+    centre = taps // 2 - 1
+    table = []
+    for phase in range(64):
+        late = (phase * one) // 64
+        weights = [0] * taps
+        weights[centre] = one - late
+        weights[centre + 1] = late
+        entry = 0
+        for tap, weight in enumerate(weights):
+            entry |= (weight & ((1 << bits) - 1)) << (tap * bits)
+        table.append(entry)
+    return table
+
+
+def core_words(cubic=REMAP, zero_bins=8, mean_enable=1):
+    registers = model.cubic_registers(*cubic)
+    words = []
+    for name in ('x0', 'd1', 'd2', 'd3'):
+        words += [registers[name] & 0xffffff, (registers[name] >> 24) & 0xffffff]
+    return words + [zero_bins, mean_enable]
+
+
+class Config:
+    def __init__(self, **changes):
+        self.bg_step = 3
+        self.cubic = REMAP
+        self.zero_bins = 6
+        self.mean_enable = 1
+        self.dispersion = DISPERSION
+        self.phase = 'sinc'
+        for name, value in changes.items():
+            setattr(self, name, value)
+
+
+class Run:
+    def __init__(self, name, library, seed):
+        self.name = name
+        self.library = library
+        self.rng = random.Random(seed)
+        self.model = model.AscanModel()
+        self.ops = []
+        self.entries = []
+        self.slots = []
+        self.cycle = 0
+        self.burst_start = -LINE_PERIOD
+        self.frame = False
+        self.tag = 0
+        self.next_spectrum = seed * 17 % LIBRARY_LINES
+        self.history = []
+        self.min_drops = 0
+        self.ready_low = []
+
+    # stimulus
+    def emit(self, op, a=0, b=0, cycles=0):
+        self.ops.append(op << 56 | (a & 0xffffff) << 32 | (b & 0xffffffff))
+        self.cycle += cycles
+
+    def idle(self, cycles):
+        if cycles > 0:
+            self.emit(OP_IDLE, b=cycles, cycles=cycles)
+
+    def wait_start(self, period=LINE_PERIOD):
+        self.idle(self.burst_start + period - self.cycle)
+        self.burst_start = self.cycle
+
+    def set_frame(self, level):
+        self.emit(OP_FRAME, a=level, cycles=1)
+        self.frame = bool(level)
+        if level:
+            self.tag = 0
+
+    def ready(self, mode, core_cycles):
+        self.emit(OP_READY, a=mode, b=core_cycles)
+        if mode != READY_HIGH:
+            self.ready_low.append((self.cycle, self.cycle + core_cycles // 2))
+
+    def add_slot(self, values):
+        self.slots.append(values)
+        return len(self.slots) - 1
+
+    # packets
+    def packet(self, words, frame_rise_at=None, period=LINE_PERIOD):
+        assert not self.frame
+        self.wait_start(period)
+        for index, word in enumerate(words):
+            option = WORD_FRAME_HIGH if index == frame_rise_at else 0
+            self.emit(OP_WORD, a=word, b=option, cycles=1)
+        self.idle(1)
+        if frame_rise_at is not None:
+            self.frame = True
+            self.tag = 0
+        else:
+            self.model.packet(words)
+
+    def configure(self, config, tables=True, period=LINE_PERIOD):
+        self.packet(model.register_packets(model.TARGET_CAM, 0, [config.bg_step])[0], period=period)
+        words = core_words(config.cubic, config.zero_bins, config.mean_enable)
+        self.packet(model.register_packets(model.TARGET_CORE, 0, words)[0])
+        if tables:
+            phase = model.make_phase_table(model.TAPS) if config.phase == 'sinc' else linear_phase_table(model.TAPS)
+            for packet in model.table_packets(model.TARGET_PHASE, phase):
+                self.packet(packet)
+            for packet in model.table_packets(model.TARGET_DISP, model.make_disp_table(*config.dispersion)):
+                self.packet(packet)
+
+    # lines
+    def frame_start(self):
+        self.set_frame(1)
+        self.idle(6)
+
+    def frame_end(self):
+        self.idle(4)
+        self.set_frame(0)
+
+    def spectrum(self):
+        index = self.next_spectrum
+        self.next_spectrum = (index + 1) % LIBRARY_LINES
+        return index
+
+    def line(self, count=PAIRS, flags=0, cut=None, hold=False, period=LINE_PERIOD):
+        assert self.frame
+        self.wait_start(period)
+        index = self.spectrum()
+        words = [self.library[index][q % PAIRS] for q in range(count)]
+        counted = words[:cut] if cut is not None else words
+        entry = {'tag': self.tag, 'flags': flags, 'slot': NO_SLOT, 'alt': NO_SLOT, 'start': self.cycle}
+        self.emit(OP_LINE, a=index, b=count | (cut or 0) << 16 | int(hold) << 31, cycles=count + (0 if hold else 1))
+        self.tag += 1
+        if cut is not None:
+            self.frame = False
+
+        if hold:
+            # cut by a reset: never reaches the model
+            entry['flags'] |= MUST_DROP
+        else:
+            snapshot = copy.deepcopy(self.model)
+            result = self.model.line(counted)
+            if result is None:
+                entry['flags'] |= MUST_DROP
+            else:
+                entry['slot'] = self.add_slot(result['values'])
+                self.history = (self.history + [(entry, snapshot, counted)])[-6:]
+        self.entries.append(entry)
+        return entry
+
+    def lines(self, count, flags=0, period=LINE_PERIOD):
+        return [self.line(flags=flags, period=period) for _ in range(count)]
+
+    # resets
+    def core_reset(self, core_cycles=24, window=3):
+        # The lines still in the core pipeline are lost, or read after the reset with default registers.
+        for entry, snapshot, counted in self.history[-window:]:
+            snapshot.core_reset()
+            entry['flags'] |= MAY_DROP | HAS_ALT
+            entry['alt'] = self.add_slot(snapshot.line(counted)['values'])
+        self.history = []
+        self.emit(OP_CORE_RESET, b=core_cycles)
+        self.model.core_reset()
+
+    def cam_reset(self, cam_cycles=6):
+        self.emit(OP_CAM_RESET, b=cam_cycles, cycles=cam_cycles + 1)
+        self.model.cam_reset()
+        self.frame = False
+        self.history = []
+        self.burst_start = -LINE_PERIOD
+
+    def probe(self):
+        # BG_STEP at its default, so it is harmless whether or not the block sees it
+        words = model.register_packets(model.TARGET_CAM, 0, [model.CAM_DEFAULTS['BG_STEP']])[0]
+        self.packet(words, period=0)
+
+    def mark_stall_drops(self, before=2, after=3):
+        # lines may be dropped from shortly before a bin_ready stall until the core has caught up
+        for start, end in self.ready_low:
+            for entry in self.entries:
+                if start - before * LINE_PERIOD <= entry['start'] <= end + after * LINE_PERIOD:
+                    entry['flags'] |= MAY_DROP
+
+    def end(self):
+        if self.min_drops:
+            self.emit(OP_DROPS, b=self.min_drops)
+        self.emit(OP_END)
+
+    # files
+    def write(self):
+        assert len(self.ops) <= STIM_DEPTH, (self.name, len(self.ops))
+        assert len(self.entries) < ENTRY_DEPTH
+        assert len(self.slots) <= SLOT_DEPTH
+        note = f'// Generated by {COMMAND}; do not edit.\n'
+        with open(os.path.join(CASES, f'{self.name}_stim.hex'), 'w') as file:
+            file.write(note)
+            file.write(f'// {len(self.ops)} operations, {self.cycle} cam cycles\n')
+            file.writelines(f'{op:016x}\n' for op in self.ops)
+        with open(os.path.join(CASES, f'{self.name}_lines.hex'), 'w') as file:
+            file.write(note)
+            file.write('// flags, tag, slot, alternative slot\n')
+            for entry in self.entries:
+                word = entry['flags'] << 56 | entry['tag'] << 32 | entry['slot'] << 16 | entry['alt']
+                file.write(f'{word:016x}\n')
+            file.write(f'{END_ENTRY:016x}\n')
+        with open(os.path.join(CASES, f'{self.name}_bins.hex'), 'w') as file:
+            file.write(note)
+            file.write('// 512 values a slot, in output order\n')
+            for values in self.slots:
+                file.writelines(f'{value:04x}\n' for value in values)
+        kept = sum(1 for entry in self.entries if not entry['flags'] & MUST_DROP)
+        print(f'{self.name}: {len(self.entries)} lines ({kept} processed), {len(self.slots)} slots, '
+              f'{self.cycle} cam cycles')
+
+
+# runs
+def setup(run, config=None):
+    run.configure(config or Config(), period=0)
+    run.frame_start()
+
+
+def workload(run):
+    setup(run)
+    for frame in range(2):
+        if frame:
+            run.frame_start()
+        for number in range(14):
+            run.line(flags=TIMED | (STEADY if number >= 2 else 0))
+        run.frame_end()
+
+
+def packets(run):
+    setup(run)
+    run.lines(2)
+    run.frame_end()
+
+    # length mismatches, both ways
+    run.packet([model.header(model.TARGET_CORE, 8, 2), 100, 0, 5])
+    run.packet([model.header(model.TARGET_CORE, 8, 3), 200, 0])
+
+    # overlong packets, whose word count matches the length field modulo 512
+    run.packet([model.header(model.TARGET_CORE, 0, 600 % 512)] + [0x5a5a5a] * 600)
+    run.packet([model.header(model.TARGET_DISP, 0, 513 % 512)] + [0x123456] * 513)
+    run.packet([model.header(model.TARGET_PHASE, 0, 704 % 512)] + [0x7fffff] * 704)
+
+    # empty packets and addresses beyond the maps
+    run.packet([model.header(model.TARGET_CORE, 8, 0)])
+    run.packet([model.header(model.TARGET_CAM, 7, 1), 0xffffff])
+    run.packet([model.header(model.TARGET_PHASE, 64, 3), 0xffffff, 0xffffff, 0xffff])
+    run.frame_start()
+    run.lines(3)
+    run.frame_end()
+
+    # registers past the map, and table entries with a trailing part
+    run.packet([model.header(model.TARGET_CORE, 8, 4), 3, 0, 0xffffff, 0xffffff])
+    shifted = linear_phase_table(model.TAPS)
+    words = []
+    for entry in shifted[60:64]:
+        words += [entry & 0xffffff, (entry >> 24) & 0xffffff, entry >> 48]
+    run.packet([model.header(model.TARGET_PHASE, 60, 14)] + words + [0xabcdef, 0x123456])
+    run.packet([model.header(model.TARGET_DISP, 510, 9)] + [0x7ff000, 0x3ff7ff, 0x00f000] * 3)
+    run.frame_start()
+    run.lines(3)
+    run.frame_end()
+
+    # a packet cut by the rise of cam_frame_valid is dropped
+    run.packet([model.header(model.TARGET_CORE, 8, 2), 40, 0], frame_rise_at=2)
+    run.idle(8)
+    run.lines(2)
+    run.frame_end()
+    run.end()
+
+
+def registers(run):
+    config = Config()
+    setup(run, config)
+    run.lines(3)
+    run.frame_end()
+
+    # register changes between frames at the full line rate
+    run.packet([model.header(model.TARGET_CORE, 8, 2), 0, 0])
+    run.frame_start()
+    run.lines(3)
+    run.frame_end()
+    run.packet([model.header(model.TARGET_CORE, 8, 2), 511, 1])
+    run.frame_start()
+    run.lines(2)
+    run.frame_end()
+    run.packet([model.header(model.TARGET_CORE, 9, 1), 0])
+    run.frame_start()
+    run.lines(2)
+    run.frame_end()
+
+    # new tables and positions
+    changed = Config(cubic=(-3.5, 1.01, -1.5e-5, 2.0e-9), dispersion=(-2.0, 0.8), phase='linear',
+                     zero_bins=1, mean_enable=1, bg_step=8)
+    run.configure(changed)
+    run.frame_start()
+    run.lines(3)
+    run.frame_end()
+
+    # reseed the background, which restarts from the next full line
+    run.packet(model.register_packets(model.TARGET_CAM, 1, [1])[0])
+    run.configure(config)
+    run.frame_start()
+    run.lines(3)
+    run.frame_end()
+    run.end()
+
+
+def core_reset(run):
+    config = Config(zero_bins=12, mean_enable=0)
+    setup(run, config)
+
+    # in mid-traffic, then two lines with the defaults
+    run.lines(6)
+    run.idle(150)
+    run.core_reset()
+    run.lines(2)
+    run.frame_end()
+    run.configure(config, tables=False)
+    run.frame_start()
+    run.lines(4)
+
+    # with bin_ready low and a bin held, then configuration at once
+    run.line()
+    run.idle(100)
+    run.ready(READY_LOW, 900)
+    run.idle(200)
+    run.core_reset(core_cycles=3)
+    run.frame_end()
+    run.configure(config, tables=False)
+    run.frame_start()
+    run.lines(4)
+
+    # with a line held in each half, so that the offered one is read after the reset
+    run.ready(READY_LOW, 4200)
+    run.lines(4)
+    run.idle(100)
+    run.core_reset(window=6)
+    run.frame_end()
+    run.configure(config, tables=False)
+    run.frame_start()
+    run.lines(3)
+    run.frame_end()
+    run.end()
+
+
+def cam_reset(run):
+    config = Config(bg_step=5)
+    setup(run, config)
+
+    # a line cut in mid-burst
+    run.lines(5)
+    run.line(count=300, hold=True)
+    run.cam_reset()
+    run.probe()
+    run.configure(config, tables=False)
+    run.frame_start()
+    run.lines(5)
+    run.frame_end()
+
+    # a packet cut in mid-burst
+    words = model.register_packets(model.TARGET_CORE, 8, [2, 0])[0]
+    run.wait_start()
+    for word in words[:2]:
+        run.emit(OP_WORD, a=word, cycles=1)
+    run.cam_reset()
+    run.probe()
+    run.configure(config, tables=False)
+    run.frame_start()
+    run.lines(3)
+
+    # with both halves held while bin_ready is low
+    run.ready(READY_LOW, 5000)
+    run.lines(3)
+    run.line(count=200, hold=True)
+    run.cam_reset(cam_cycles=3)
+    run.probe()
+    run.configure(config, tables=False)
+    run.frame_start()
+    run.lines(6)
+    run.mark_stall_drops(before=2, after=2)
+    run.frame_end()
+    run.end()
+
+
+def stall_brief(run):
+    setup(run)
+    for number, stall in enumerate((0, 40, 0, 80, 12, 0, 60, 1, 2, 0, 30, 0)):
+        run.line(period=600)
+        if stall:
+            run.idle(150 + 20 * number)
+            run.ready(READY_LOW, stall)
+    run.frame_end()
+    run.end()
+
+
+def stall_long(run):
+    setup(run)
+    run.lines(4)
+    run.idle(60)
+    run.ready(READY_LOW, 9000)
+    run.lines(18)
+    run.mark_stall_drops(before=0)
+    run.min_drops = 3
+    run.frame_end()
+    run.end()
+
+
+def stall_toggle(run):
+    setup(run)
+    run.ready(READY_RANDOM, 14 * 2 * LINE_PERIOD)
+    run.lines(12)
+    run.frame_end()
+    run.frame_start()
+    run.ready(READY_ALTERNATE, 8 * 2 * 720)
+    run.lines(6, period=720)
+    run.frame_end()
+    run.end()
+
+
+def lengths(run):
+    setup(run)
+    run.line()
+    run.line(count=511)
+    run.line()
+    run.line(count=513)
+    run.line()
+    run.line(count=1)
+    run.line()
+    run.line(count=700)
+    run.line(period=700)
+    run.line(count=1024)
+    run.line(period=1024)
+
+    # a line split by a gap in cam_line_valid is two short bursts
+    run.wait_start()
+    run.line(count=256, period=0)
+    run.idle(3)
+    run.line(count=256, period=0)
+    run.line()
+    run.line(cut=400)
+    run.frame_start()
+    run.lines(2)
+    run.frame_end()
+    run.end()
+
+
+def gaps(run):
+    setup(run)
+    run.line()
+    run.line(period=6000)
+    run.line(period=3000)
+    run.lines(3)
+    for period in (545, 547, 560, 800, 1100, 1600, 2200, 544):
+        run.line(period=period)
+    run.frame_end()
+
+    # a packet at the minimum spacing on both sides
+    run.packet(model.register_packets(model.TARGET_CORE, 8, [6, 1])[0])
+    run.frame_start()
+    run.lines(2)
+    run.frame_end()
+    run.end()
+
+
+def mixed(run):
+    rng = run.rng
+    setup(run)
+    for frame in range(7):
+        if frame:
+            # new registers, and now and then new tables or a reseed
+            config = Config(bg_step=rng.choice((0, 1, 4, 16, 255)), zero_bins=rng.randrange(512),
+                            mean_enable=rng.randrange(2),
+                            cubic=(rng.uniform(-6, 6), rng.uniform(0.96, 1.02), rng.uniform(-2e-5, 2e-5), 0.0),
+                            dispersion=(rng.uniform(-4, 4), rng.uniform(-2, 2)),
+                            phase=rng.choice(('sinc', 'linear')))
+            if rng.random() < 0.3:
+                run.packet(model.register_packets(model.TARGET_CAM, 1, [1])[0])
+            run.configure(config, tables=rng.random() < 0.4)
+            run.frame_start()
+        for _ in range(rng.randrange(3, 8)):
+            # brief stalls only ahead of a late line, which leaves the core time to catch up
+            period = rng.choice((544, 544, 544, 551, 620, 900, 1700))
+            if period >= 620 and rng.random() < 0.5:
+                run.ready(READY_LOW, rng.randrange(1, 60))
+            if rng.random() < 0.12:
+                run.line(count=rng.choice((1, 64, 500, 511, 513, 520, 540)), period=period)
+            else:
+                run.line(period=period)
+        run.frame_end()
+    run.end()
+
+
+RUNS = [
+    ('workload', workload),
+    ('packets', packets),
+    ('registers', registers),
+    ('core_reset', core_reset),
+    ('cam_reset', cam_reset),
+    ('stall_brief', stall_brief),
+    ('stall_long', stall_long),
+    ('stall_toggle', stall_toggle),
+    ('lengths', lengths),
+    ('gaps', gaps),
+    ('mixed', mixed),
+]
+
+
+def write_library(library):
+    with open(os.path.join(CASES, 'spectra.hex'), 'w') as file:
+        file.write(f'// Generated by {COMMAND}; do not edit.\n')
+        file.write(f'// {LIBRARY_LINES} lines of {PAIRS} pixel pairs\n')
+        for words in library:
+            file.writelines(f'{word:06x}\n' for word in words)
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    names = sys.argv[1:]
+    library = make_library()
+    write_library(library)
+    for seed, (name, build) in enumerate(RUNS, start=1):
+        if names and name not in names:
+            continue
+        run = Run(name, library, seed)
+        build(run)
+        if not run.ops or run.ops[-1] >> 56 != OP_END:
+            run.end()
+        run.write()
+
+
+if __name__ == '__main__':
+    main()
