@@ -16,6 +16,12 @@
     "rtl/kremap.sv",
     "rtl/interpolator.sv",
     "rtl/dispersion.sv",
+    "rtl/fft_twiddle.sv",
+    "rtl/fft_butterfly.sv",
+    "rtl/fft_delay.sv",
+    "rtl/fft_ring.sv",
+    "rtl/fft_rotate_j.sv",
+    "rtl/fft_rotate.sv",
     "rtl/fft.sv",
     "rtl/log_magnitude.sv",
     "rtl/bin_output.sv",
@@ -23,12 +29,54 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.0},
-    {"port": "cam_clk", "period_ns": 16.666, "target_ns": 16.666}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "cam_clk",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cam_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cam_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ascan_tb",
+    "files": [
+      "tb/ascan_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 7,
+    "plusargs": [
+      "+test=workload",
+      "+test=packets",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=cam_reset",
+      "+test=stall_brief",
+      "+test=stall_long",
+      "+test=stall_toggle",
+      "+test=lengths",
+      "+test=gaps",
+      "+test=mixed"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "model/ascan_model.py",
   "macros": [
@@ -38,7 +86,18 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_line_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
