@@ -21,6 +21,7 @@
     "rtl/fft_delay.sv",
     "rtl/fft_ring.sv",
     "rtl/fft_rotate_j.sv",
+    "rtl/fft_rotate_w16.sv",
     "rtl/fft_rotate.sv",
     "rtl/fft.sv",
     "rtl/log_magnitude.sv",

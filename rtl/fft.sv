@@ -50,6 +50,7 @@ module fft (
       .clk       (clk),
       .rst_n     (rst_n),
       .advance   (advance[(s - 1) / 4]),
+      .scan_en   (scan_en),
       .in_valid  (stage_valid[s-1]),
       .in_first  (stage_first[s-1]),
       .in_re     (stage_re[s-1]),
@@ -85,6 +86,7 @@ module fft (
         .clk       (clk),
         .rst_n     (rst_n),
         .advance   (advance[(s - 1) / 4]),
+        .scan_en   (scan_en),
         .in_valid  (butterfly_valid[s]),
         .in_first  (butterfly_first[s]),
         .in_index  (butterfly_index[s]),
@@ -97,14 +99,36 @@ module fft (
       );
     end
 
-    // coefficient rotations after stages 2, 4, 6 and 8
-    if (s % 2 == 0 && s < 10) begin : g_rotate
+    // constant rotations after stages 2 and 6
+    if (s == 2 || s == 6) begin : g_rotate_w16
+      fft_rotate_w16 #(
+        .STAGE (s)
+      ) u_rotate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .advance   (advance[(s - 1) / 4]),
+        .scan_en   (scan_en),
+        .in_valid  (butterfly_valid[s]),
+        .in_first  (butterfly_first[s]),
+        .in_index  (butterfly_index[s]),
+        .in_re     (butterfly_re[s]),
+        .in_im     (butterfly_im[s]),
+        .out_valid (stage_valid[s]),
+        .out_first (stage_first[s]),
+        .out_re    (stage_re[s]),
+        .out_im    (stage_im[s])
+      );
+    end
+
+    // table rotations after stages 4 and 8
+    if (s == 4 || s == 8) begin : g_rotate
       fft_rotate #(
         .STAGE (s)
       ) u_rotate (
         .clk       (clk),
         .rst_n     (rst_n),
         .advance   (advance[(s - 1) / 4]),
+        .scan_en   (scan_en),
         .in_valid  (butterfly_valid[s]),
         .in_first  (butterfly_first[s]),
         .in_index  (butterfly_index[s]),
@@ -240,11 +264,10 @@ module fft (
   );
 
   // queue the line information from input to output
-  logic [41:0] info_queue [4];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic        queue_push;
-  logic        queue_pop;
+  logic [1:0] queue_write;
+  logic [1:0] queue_read;
+  logic       queue_push;
+  logic       queue_pop;
 
   assign queue_push = advance[0] & in_valid & in_first;
   assign queue_pop = advance[2] & stage_valid[10] & stage_first[10];
@@ -263,35 +286,69 @@ module fft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      info_queue[queue_write] <= in_info;
+  // clock each queue entry only when it is written
+  logic [41:0] info_queue [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic        entry_clk;
+    logic [41:0] entry;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (queue_push && queue_write == 2'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= in_info;
     end
+
+    assign info_queue[i] = entry;
   end
 
   // register the outputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_clk;
+  logic info_clk;
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (advance[2]),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  clock_gate u_info_gate (
+    .clk       (clk),
+    .enable    (queue_pop),
+    .scan_en   (scan_en),
+    .gated_clk (info_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_last <= 1'b0;
       out_index <= '0;
-      out_info <= '0;
-    end else if (advance[2]) begin
+    end else begin
       out_valid <= stage_valid[10];
       out_first <= stage_first[10];
       out_last <= stage_valid[10] & (butterfly_index[10] == 10'd1023);
       out_index <= butterfly_index[10];
-      if (queue_pop) begin
-        out_info <= info_queue[queue_read];
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance[2]) begin
-      out_re <= stage_re[10];
-      out_im <= stage_im[10];
+  always_ff @(posedge output_clk) begin
+    out_re <= stage_re[10];
+    out_im <= stage_im[10];
+  end
+
+  always_ff @(posedge info_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_info <= '0;
+    end else begin
+      out_info <= info_queue[queue_read];
     end
   end
 

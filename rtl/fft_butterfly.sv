@@ -6,6 +6,7 @@ module fft_butterfly #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        advance,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic [13:0] in_re,
@@ -20,6 +21,15 @@ module fft_butterfly #(
 );
 
   localparam int SPAN = 10 - STAGE;
+
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
 
   // Only a difference of 8191 - (-8192) leaves the range, so only the upper rail is checked.
   function automatic logic [13:0] halve(input logic signed [14:0] total);
@@ -37,10 +47,10 @@ module fft_butterfly #(
 
   assign in_index = in_first ? 10'd0 : count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (advance) begin
+    end else begin
       count <= in_index + 10'd1;
     end
   end
@@ -88,23 +98,21 @@ module fft_butterfly #(
   end
 
   // register the stage output
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_index <= '0;
-    end else if (advance) begin
+    end else begin
       out_valid <= next_valid;
       out_first <= next_first;
       out_index <= next_first ? 10'd0 : out_index + 10'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_re <= next_re;
-      out_im <= next_im;
-    end
+  always_ff @(posedge gated_clk) begin
+    out_re <= next_re;
+    out_im <= next_im;
   end
 
 endmodule

@@ -22,16 +22,25 @@ module fft_ring #(
   localparam int LENGTH = DEPTH - 1;
   localparam logic [ADDR_W-1:0] LAST = ADDR_W'(LENGTH - 1);
 
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   // step the free-running pointer
   logic [ADDR_W-1:0] pointer;
   logic [ADDR_W-1:0] next_pointer;
 
   assign next_pointer = (pointer == LAST) ? '0 : pointer + 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
-    end else if (advance) begin
+    end else begin
       pointer <= next_pointer;
     end
   end
@@ -48,29 +57,21 @@ module fft_ring #(
   logic filled;
   logic captured_filled;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       filled <= 1'b0;
       captured_filled <= 1'b0;
-    end else if (advance) begin
+    end else begin
       filled <= filled | (pointer == LAST);
       captured_filled <= filled;
     end
   end
 
-  // capture the read data at the pins, on a gated clock to keep logic off the path
-  logic        capture_clk;
+  // capture the read data at the pins, on the gated clock to keep logic off the path
   logic [1:0]  captured_flags;
   logic [27:0] captured_data;
 
-  clock_gate u_capture_gate (
-    .clk       (clk),
-    .enable    (advance),
-    .scan_en   (scan_en),
-    .gated_clk (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_flags <= 2'b00;
     end else begin
@@ -78,7 +79,7 @@ module fft_ring #(
     end
   end
 
-  always_ff @(posedge capture_clk) begin
+  always_ff @(posedge gated_clk) begin
     captured_data <= ram_read_data[27:0];
   end
 

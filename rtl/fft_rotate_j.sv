@@ -6,6 +6,7 @@ module fft_rotate_j #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        advance,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic [9:0]  in_index,
@@ -17,6 +18,15 @@ module fft_rotate_j #(
   output logic [13:0] out_im
 );
 
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   // rotate the last quarter of each block
   logic        rotate;
   logic [13:0] negated_re;
@@ -24,21 +34,19 @@ module fft_rotate_j #(
   assign rotate = in_index[10-STAGE] & in_index[9-STAGE];
   assign negated_re = (in_re == 14'h2000) ? 14'h1fff : 14'h0 - in_re;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
-    end else if (advance) begin
+    end else begin
       out_valid <= in_valid;
       out_first <= in_first;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_re <= rotate ? in_im : in_re;
-      out_im <= rotate ? negated_re : in_im;
-    end
+  always_ff @(posedge gated_clk) begin
+    out_re <= rotate ? in_im : in_re;
+    out_im <= rotate ? negated_re : in_im;
   end
 
 endmodule

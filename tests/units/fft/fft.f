@@ -12,5 +12,6 @@ rtl/fft_delay.sv
 rtl/fft_ring.sv
 rtl/fft_rotate_j.sv
 rtl/fft_rotate.sv
+rtl/fft_rotate_w16.sv
 rtl/fft.sv
 tests/units/fft/fft_tb.sv
