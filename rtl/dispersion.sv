@@ -4,6 +4,7 @@ module dispersion (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        advance,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic        in_last,
@@ -21,11 +22,38 @@ module dispersion (
   output logic        idle
 );
 
+  // gate the pipeline, the sample count and the line information
+  logic step;
+  logic stage_clk;
+  logic step_clk;
+  logic info_clk;
+
+  assign step = advance & in_valid;
+
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  clock_gate u_info_gate (
+    .clk       (clk),
+    .enable    (step & in_first),
+    .scan_en   (scan_en),
+    .gated_clk (info_clk)
+  );
+
   // line information
-  always_ff @(posedge clk) begin
-    if (advance & in_valid & in_first) begin
-      out_info <= in_info;
-    end
+  always_ff @(posedge info_clk) begin
+    out_info <= in_info;
   end
 
   // count the samples of the line
@@ -34,10 +62,10 @@ module dispersion (
 
   assign index = in_first ? 10'd0 : count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (advance & in_valid) begin
+    end else begin
       count <= index + 10'd1;
     end
   end
@@ -50,13 +78,13 @@ module dispersion (
   logic [8:0]  s1_entry;
   logic [15:0] s1_sample;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_first <= 1'b0;
       s1_last  <= 1'b0;
       s1_even  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       s1_valid <= in_valid;
       s1_first <= in_valid & in_first;
       s1_last  <= in_valid & in_last;
@@ -64,11 +92,9 @@ module dispersion (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s1_entry  <= index[9:1];
-      s1_sample <= in_sample;
-    end
+  always_ff @(posedge stage_clk) begin
+    s1_entry  <= index[9:1];
+    s1_sample <= in_sample;
   end
 
   // DISP table, written by packets between lines
@@ -102,7 +128,7 @@ module dispersion (
   logic        s3_even;
   logic [15:0] s3_sample;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_first <= 1'b0;
@@ -112,7 +138,7 @@ module dispersion (
       s3_first <= 1'b0;
       s3_last  <= 1'b0;
       s3_even  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       s2_valid <= s1_valid;
       s2_first <= s1_first;
       s2_last  <= s1_last;
@@ -124,11 +150,9 @@ module dispersion (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s2_sample <= s1_sample;
-      s3_sample <= s2_sample;
-    end
+  always_ff @(posedge stage_clk) begin
+    s2_sample <= s1_sample;
+    s3_sample <= s2_sample;
   end
 
   // stage 4, capture the phasor pair
@@ -141,15 +165,24 @@ module dispersion (
   logic [15:0] s4_sample;
   logic [63:0] s4_phasors;
 
+  logic        phasor_clk;
+
   assign disp_capture = advance & s3_even;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_phasor_gate (
+    .clk       (clk),
+    .enable    (disp_capture),
+    .scan_en   (scan_en),
+    .gated_clk (phasor_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
       s4_first <= 1'b0;
       s4_last  <= 1'b0;
       s4_even  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       s4_valid <= s3_valid;
       s4_first <= s3_first;
       s4_last  <= s3_last;
@@ -157,16 +190,12 @@ module dispersion (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s4_sample <= s3_sample;
-    end
+  always_ff @(posedge stage_clk) begin
+    s4_sample <= s3_sample;
   end
 
-  always_ff @(posedge clk) begin
-    if (disp_capture) begin
-      s4_phasors <= disp_word;
-    end
+  always_ff @(posedge phasor_clk) begin
+    s4_phasors <= disp_word;
   end
 
   // count advance cycles since the last read
@@ -205,39 +234,43 @@ module dispersion (
   logic        s5_valid;
   logic        s5_first;
   logic        s5_last;
-  logic [31:0] s5_real;
-  logic [31:0] s5_imag;
+  logic [15:0] s5_real;
+  logic [15:0] s5_imag;
   logic [15:0] cosine;
   logic [15:0] sine;
+  logic [31:0] product_real;
+  logic [31:0] product_imag;
 
   assign cosine = s4_even ? s4_phasors[15:0] : s4_phasors[47:32];
   assign sine = s4_even ? s4_phasors[31:16] : s4_phasors[63:48];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       s5_valid <= 1'b0;
       s5_first <= 1'b0;
       s5_last  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       s5_valid <= s4_valid;
       s5_first <= s4_first;
       s5_last  <= s4_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s5_real <= $signed(s4_sample) * $signed(cosine);
-      s5_imag <= $signed(s4_sample) * $signed(sine);
-    end
+  // keep the bits above the rounding point
+  assign product_real = $signed(s4_sample) * $signed(cosine);
+  assign product_imag = $signed(s4_sample) * $signed(sine);
+
+  always_ff @(posedge stage_clk) begin
+    s5_real <= product_real[31:16];
+    s5_imag <= product_imag[31:16];
   end
 
   // round to 14 bits and saturate
-  function automatic logic [13:0] round_saturate(input logic [31:0] product);
-    logic [32:0] rounded;
+  function automatic logic [13:0] round_saturate(input logic [15:0] high);
+    logic [16:0] rounded;
     logic [15:0] scaled;
-    rounded = {product[31], product} + 33'h10000;
-    scaled = rounded[32:17];
+    rounded = {high[15], high} + 17'd1;
+    scaled = rounded[16:1];
     if (scaled[15:13] == 3'b000 || scaled[15:13] == 3'b111) begin
       return scaled[13:0];
     end else if (scaled[15]) begin
@@ -248,23 +281,23 @@ module dispersion (
   endfunction
 
   // output stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_last  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       out_valid <= s5_valid;
       out_first <= s5_first;
       out_last  <= s5_last;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_re <= '0;
       out_im <= '0;
-    end else if (advance) begin
+    end else begin
       out_re <= s5_valid ? round_saturate(s5_real) : '0;
       out_im <= s5_valid ? round_saturate(s5_imag) : '0;
     end

@@ -6,6 +6,7 @@ module interpolator #(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            advance,
+  input  logic            scan_en,
   input  logic            in_valid,
   input  logic            in_first,
   input  logic            in_last,
@@ -32,16 +33,41 @@ module interpolator #(
   localparam int TAP_W = 17;
   localparam int PRODUCT_W = TAP_W + W;
   localparam int SUM_W = PRODUCT_W + 3;
-  localparam int LOW_TAPS = TAPS < 4 ? TAPS : 4;
+
+  // gate the pipeline and the line registers
+  logic b_valid;
+  logic b_first;
+  logic stage_clk;
+  logic info_clk;
+  logic mean_clk;
+
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  clock_gate u_info_gate (
+    .clk       (clk),
+    .enable    (advance & in_valid & in_first),
+    .scan_en   (scan_en),
+    .gated_clk (info_clk)
+  );
+
+  clock_gate u_mean_gate (
+    .clk       (clk),
+    .enable    (advance & b_valid & b_first),
+    .scan_en   (scan_en),
+    .gated_clk (mean_clk)
+  );
 
   // line information
   logic [41:0] info;
   logic        half;
 
-  always_ff @(posedge clk) begin
-    if (advance & in_valid & in_first) begin
-      info <= in_info;
-    end
+  always_ff @(posedge info_clk) begin
+    info <= in_info;
   end
 
   assign out_info = info;
@@ -86,26 +112,24 @@ module interpolator #(
   logic            a_odd;
   logic [TAPS-1:0] a_inside;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
       a_first <= 1'b0;
       a_last  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       a_valid <= in_valid;
       a_first <= in_valid & in_first;
       a_last  <= in_valid & in_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      gather_read_addr <= read_addr;
-      a_phase          <= in_phase;
-      a_rotate         <= pair_start[1:0];
-      a_odd            <= in_base[0];
-      a_inside         <= in_line;
-    end
+  always_ff @(posedge stage_clk) begin
+    gather_read_addr <= read_addr;
+    a_phase          <= in_phase;
+    a_rotate         <= pair_start[1:0];
+    a_odd            <= in_base[0];
+    a_inside         <= in_line;
   end
 
   assign gather_read_en = a_valid;
@@ -137,196 +161,158 @@ module interpolator #(
   );
 
   // stage B, data at the macro pins
-  logic            b_valid;
-  logic            b_first;
   logic            b_last;
   logic [1:0]      b_rotate;
   logic            b_odd;
   logic [TAPS-1:0] b_inside;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
       b_first <= 1'b0;
       b_last  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       b_valid <= a_valid;
       b_first <= a_first;
       b_last  <= a_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      b_rotate <= a_rotate;
-      b_odd    <= a_odd;
-      b_inside <= a_inside;
-    end
+  always_ff @(posedge stage_clk) begin
+    b_rotate <= a_rotate;
+    b_odd    <= a_odd;
+    b_inside <= a_inside;
   end
 
   // stage C, capture the macro outputs
-  logic             c_valid;
-  logic             c_first;
-  logic             c_last;
-  logic [1:0]       c_rotate;
-  logic             c_odd;
-  logic [TAPS-1:0]  c_inside;
-  logic [3:0][31:0] c_words;
-  logic [63:0]      c_weights;
-  logic [15:0]      c_mean;
+  logic                   c_valid;
+  logic                   c_first;
+  logic                   c_last;
+  logic [1:0]             c_rotate;
+  logic                   c_odd;
+  logic [TAPS-1:0]        c_inside;
+  logic [3:0][31:0]       c_words;
+  logic [TAPS-1:0][W-1:0] c_weights;
+  logic [15:0]            c_mean;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
       c_first <= 1'b0;
       c_last  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       c_valid <= b_valid;
       c_first <= b_first;
       c_last  <= b_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c_rotate  <= b_rotate;
-      c_odd     <= b_odd;
-      c_inside  <= b_inside;
-      c_words   <= bank_read_data;
-      c_weights <= phase_word;
-    end
+  always_ff @(posedge stage_clk) begin
+    c_rotate  <= b_rotate;
+    c_odd     <= b_odd;
+    c_inside  <= b_inside;
+    c_words   <= bank_read_data;
+    c_weights <= phase_word[TAPS * W - 1:0];
   end
 
   // The next line's first sample can reload info while this line is still in flight,
   // so the mean is taken again as the first sample enters stage C.
-  always_ff @(posedge clk) begin
-    if (advance & b_valid & b_first) begin
-      c_mean <= info[40:25];
-    end
+  always_ff @(posedge mean_clk) begin
+    c_mean <= info[40:25];
   end
 
   // rotate the eight pixels into taps
-  logic [7:0][15:0]          pixels;
+  // A tap outside the line gets a zero weight rather than a zero sample, which is the same
+  // product on a narrower word.
+  logic [7:0][15:0]           pixels;
+  logic [7:0][15:0]           by_four;
+  logic [7:0][15:0]           by_two;
   logic [TAPS-1:0][TAP_W-1:0] taps;
+  logic [TAPS-1:0][W-1:0]     weights;
 
   always_comb begin
-    for (int pair = 0; pair < 4; pair++) begin
-      logic [1:0] bank;
-      bank = c_rotate + 2'(pair);
-      pixels[2 * pair]     = c_words[bank][15:0];
-      pixels[2 * pair + 1] = c_words[bank][31:16];
+    for (int bank = 0; bank < 4; bank++) begin
+      pixels[2 * bank]     = c_words[bank][15:0];
+      pixels[2 * bank + 1] = c_words[bank][31:16];
+    end
+    for (int j = 0; j < 8; j++) begin
+      by_four[j] = c_rotate[1] ? pixels[(j + 4) % 8] : pixels[j];
+    end
+    for (int j = 0; j < 8; j++) begin
+      by_two[j] = c_rotate[0] ? by_four[(j + 2) % 8] : by_four[j];
     end
     for (int k = 0; k < TAPS; k++) begin
       logic [15:0] pixel;
-      pixel = c_odd ? pixels[k + 1] : pixels[k];
-      if (c_inside[k]) begin
-        taps[k] = {pixel[15], pixel} - {c_mean[15], c_mean};
-      end else begin
-        taps[k] = '0;
-      end
+      pixel = c_odd ? by_two[k + 1] : by_two[k];
+      taps[k] = {pixel[15], pixel} - {c_mean[15], c_mean};
+      weights[k] = c_inside[k] ? c_weights[k] : '0;
     end
   end
 
   // stage D, taps and weights
-  logic                        d_valid;
-  logic                        d_first;
-  logic                        d_last;
-  logic [TAPS-1:0][TAP_W-1:0]  d_taps;
-  logic [TAPS-1:0][W-1:0]      d_weights;
+  logic                       d_valid;
+  logic                       d_first;
+  logic                       d_last;
+  logic [TAPS-1:0][TAP_W-1:0] d_taps;
+  logic [TAPS-1:0][W-1:0]     d_weights;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
       d_first <= 1'b0;
       d_last  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       d_valid <= c_valid;
       d_first <= c_first;
       d_last  <= c_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      d_taps    <= taps;
-      d_weights <= c_weights[TAPS * W - 1:0];
+  always_ff @(posedge stage_clk) begin
+    d_taps    <= taps;
+    d_weights <= weights;
+  end
+
+  // stage E, sum of products with the rounding constant
+  logic             e_valid;
+  logic             e_first;
+  logic             e_last;
+  logic [SUM_W-1:0] e_total;
+  logic [SUM_W-1:0] total;
+
+  always_comb begin
+    total = SUM_W'(1) << (SHIFT - 1);
+    for (int k = 0; k < TAPS; k++) begin
+      total = total + SUM_W'($signed(d_taps[k]) * $signed(d_weights[k]));
     end
   end
 
-  // stage E, products
-  logic                           e_valid;
-  logic                           e_first;
-  logic                           e_last;
-  logic [TAPS-1:0][PRODUCT_W-1:0] e_products;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       e_valid <= 1'b0;
       e_first <= 1'b0;
       e_last  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       e_valid <= d_valid;
       e_first <= d_first;
       e_last  <= d_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int k = 0; k < TAPS; k++) begin
-        e_products[k] <= PRODUCT_W'($signed(d_taps[k]) * $signed(d_weights[k]));
-      end
-    end
+  always_ff @(posedge stage_clk) begin
+    e_total <= total;
   end
 
-  // stage F, two partial sums, the rounding constant in the upper one
-  logic             f_valid;
-  logic             f_first;
-  logic             f_last;
-  logic [SUM_W-1:0] f_low;
-  logic [SUM_W-1:0] f_high;
-  logic [SUM_W-1:0] low_sum;
-  logic [SUM_W-1:0] high_sum;
-
-  always_comb begin
-    low_sum = '0;
-    high_sum = SUM_W'(1) << (SHIFT - 1);
-    for (int k = 0; k < TAPS; k++) begin
-      if (k < LOW_TAPS) begin
-        low_sum = low_sum + SUM_W'($signed(e_products[k]));
-      end else begin
-        high_sum = high_sum + SUM_W'($signed(e_products[k]));
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      f_valid <= 1'b0;
-      f_first <= 1'b0;
-      f_last  <= 1'b0;
-    end else if (advance) begin
-      f_valid <= e_valid;
-      f_first <= e_first;
-      f_last  <= e_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      f_low  <= low_sum;
-      f_high <= high_sum;
-    end
-  end
-
-  // round and saturate
-  logic [SUM_W-1:0]       total;
+  // stage F, round and saturate
+  logic                   f_valid;
+  logic                   f_first;
+  logic                   f_last;
+  logic [15:0]            f_sample;
   logic [SUM_W-SHIFT-1:0] scaled;
   logic [15:0]            sample;
 
   always_comb begin
-    total = f_low + f_high;
-    scaled = total[SUM_W-1:SHIFT];
+    scaled = e_total[SUM_W-1:SHIFT];
     if (scaled[SUM_W-SHIFT-1:15] == '0 || scaled[SUM_W-SHIFT-1:15] == '1) begin
       sample = scaled[15:0];
     end else if (scaled[SUM_W-SHIFT-1]) begin
@@ -336,23 +322,37 @@ module interpolator #(
     end
   end
 
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f_valid <= 1'b0;
+      f_first <= 1'b0;
+      f_last  <= 1'b0;
+    end else begin
+      f_valid <= e_valid;
+      f_first <= e_first;
+      f_last  <= e_last;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    f_sample <= e_valid ? sample : '0;
+  end
+
   // output stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_last  <= 1'b0;
-    end else if (advance) begin
+    end else begin
       out_valid <= f_valid;
       out_first <= f_first;
       out_last  <= f_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_sample <= f_valid ? sample : '0;
-    end
+  always_ff @(posedge stage_clk) begin
+    out_sample <= f_sample;
   end
 
   assign idle = ~(a_valid | b_valid | c_valid | d_valid | e_valid | f_valid | out_valid);

@@ -32,6 +32,7 @@ module tb_dispersion;
     .clk              (clk),
     .rst_n            (rst_n),
     .advance          (advance),
+    .scan_en          (1'b0),
     .in_valid         (in_valid),
     .in_first         (in_first),
     .in_last          (in_last),

@@ -43,6 +43,7 @@ module tb_interpolator;
     .clk              (clk),
     .rst_n            (rst_n),
     .advance          (advance),
+    .scan_en          (1'b0),
     .in_valid         (in_valid),
     .in_first         (in_first),
     .in_last          (in_last),

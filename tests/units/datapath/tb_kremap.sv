@@ -39,6 +39,7 @@ module tb_kremap;
     .clk       (clk),
     .rst_n     (rst_n),
     .advance   (advance),
+    .scan_en   (1'b0),
     .reg_x0    (reg_x0),
     .reg_d1    (reg_d1),
     .reg_d2    (reg_d2),
