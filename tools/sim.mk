@@ -1,0 +1,44 @@
+# Simulator commands for the unit and top-level testbenches
+
+SIM_DIR := build/sim
+SIM_THREADS ?= 2
+SIM_COMMAND = poppy sim --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache
+
+# name, file list, top and plusargs of each unit run
+UNIT_RUNS := \
+  log_magnitude|tests/units/out/log_magnitude.f|tb_log_magnitude|+vectors=tests/cases/out \
+  bin_output|tests/units/out/bin_output.f|tb_bin_output|+vectors=tests/cases/out \
+  kremap_t4|tests/units/datapath/kremap_t4.f|tb_kremap| \
+  kremap_t5|tests/units/datapath/kremap_t5.f|tb_kremap| \
+  kremap_t6|tests/units/datapath/kremap_t6.f|tb_kremap| \
+  kremap_t7|tests/units/datapath/kremap_t7.f|tb_kremap| \
+  interpolator_t4|tests/units/datapath/interpolator_t4.f|tb_interpolator| \
+  interpolator_t5|tests/units/datapath/interpolator_t5.f|tb_interpolator| \
+  interpolator_t6|tests/units/datapath/interpolator_t6.f|tb_interpolator| \
+  interpolator_t7|tests/units/datapath/interpolator_t7.f|tb_interpolator| \
+  dispersion|tests/units/datapath/dispersion.f|tb_dispersion| \
+  fft|tests/units/fft/fft.f|fft_tb|+cases=tests/cases/fft \
+  cam_seed1|tests/units/cam/cam_tb.f|cam_tb|+vectors=tests/cases/cam/seed1 \
+  cam_seed2|tests/units/cam/cam_tb.f|cam_tb|+vectors=tests/cases/cam/seed2
+
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.split("=")[1].split()[0] for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# A run passes only with exit 0, no failed check and its closing line present.
+define simulation_target
+$(SIM_DIR)/$(1).verdict: FORCE
+	@mkdir -p $(SIM_DIR)
+	@echo "simulating $(1)"
+	@$(SIM_COMMAND) -f $(2) --top $(3) $(4) > $(SIM_DIR)/$(1).log 2>&1 || { tail -20 $(SIM_DIR)/$(1).log; echo "FAIL $(1): simulator exit"; exit 1; }
+	@python3 scripts/sim_verdict.py $(1) $(SIM_DIR)/$(1).log | tee $$@
+endef
+
+field = $(word $(2),$(subst |, ,$(1)))
+$(foreach run,$(UNIT_RUNS),$(eval $(call simulation_target,$(call field,$(run),1),$(call field,$(run),2),$(call field,$(run),3),$(call field,$(run),4))))
+$(foreach test,$(BENCH_RUNS),$(eval $(call simulation_target,bench_$(test),tb/files.f,ascan_tb,+test=$(test) +period_ns=8.333)))
+
+.PHONY: test-units test-bench FORCE
+FORCE:
+
+test-units: $(foreach run,$(UNIT_RUNS),$(SIM_DIR)/$(call field,$(run),1).verdict)
+
+test-bench: $(foreach test,$(BENCH_RUNS),$(SIM_DIR)/bench_$(test).verdict)
