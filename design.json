@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 7,
+    "seconds": 9,
     "plusargs": [
       "+test=workload",
       "+test=packets",
@@ -74,7 +74,8 @@
       "+test=stall_toggle",
       "+test=lengths",
       "+test=gaps",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=reset_release"
     ],
     "timescale": "1ns/1ps"
   },

@@ -50,8 +50,16 @@ READY_HIGH = 0
 READY_LOW = 1
 READY_RANDOM = 2
 READY_ALTERNATE = 3
+READY_SPARSE = 4
+READY_TAIL = 5
+
+# reset options
+KEEP_LEVELS = 1 << 31
+BYPASS = 1 << 31
+TIMED_START = 1 << 30
 
 NO_SLOT = 0xffff
+NO_TAG = 0xffff
 END_ENTRY = (1 << 64) - 1
 
 # x(n) of the spectrometer, in pixels
@@ -260,32 +268,45 @@ class Run:
     def lines(self, count, flags=0, period=LINE_PERIOD):
         return [self.line(flags=flags, period=period) for _ in range(count)]
 
+    def ignored_line(self, count=PAIRS):
+        # A burst in a frame that was already high at the cam reset's release is not a line. Its entry
+        # gets a tag that no run reaches, because the next frame starts again from tag 0.
+        assert self.frame
+        self.wait_start()
+        entry = {'tag': NO_TAG, 'flags': MUST_DROP, 'slot': NO_SLOT, 'alt': NO_SLOT, 'start': self.cycle}
+        self.emit(OP_LINE, a=self.spectrum(), b=count, cycles=count + 1)
+        self.entries.append(entry)
+
     # resets
-    def core_reset(self, core_cycles=24, window=3):
+    def core_reset(self, core_cycles=24, window=3, bypass=False, timed=False):
         # The lines still in the core pipeline are lost, or read after the reset with default registers.
-        for entry, snapshot, counted in self.history[-window:]:
+        for entry, snapshot, counted in self.history[-window:] if window else []:
             snapshot.core_reset()
             entry['flags'] |= MAY_DROP | HAS_ALT
             entry['alt'] = self.add_slot(snapshot.line(counted)['values'])
         self.history = []
-        self.emit(OP_CORE_RESET, b=core_cycles)
+        options = (BYPASS if bypass else 0) | (TIMED_START if timed else 0)
+        self.emit(OP_CORE_RESET, b=core_cycles | options)
         self.model.core_reset()
 
-    def cam_reset(self, cam_cycles=6):
-        self.emit(OP_CAM_RESET, b=cam_cycles, cycles=cam_cycles + 1)
+    def cam_reset(self, cam_cycles=6, keep_levels=False):
+        self.emit(OP_CAM_RESET, b=cam_cycles | (KEEP_LEVELS if keep_levels else 0), cycles=cam_cycles + 1)
         self.model.cam_reset()
-        self.frame = False
         self.history = []
         self.burst_start = -LINE_PERIOD
+        if keep_levels:
+            self.tag = 0
+        else:
+            self.frame = False
 
     def probe(self):
         # BG_STEP at its default, so it is harmless whether or not the block sees it
         words = model.register_packets(model.TARGET_CAM, 0, [model.CAM_DEFAULTS['BG_STEP']])[0]
         self.packet(words, period=0)
 
-    def mark_stall_drops(self, before=2, after=3):
+    def mark_stall_drops(self, before=2, after=3, windows=None):
         # lines may be dropped from shortly before a bin_ready stall until the core has caught up
-        for start, end in self.ready_low:
+        for start, end in self.ready_low if windows is None else windows:
             for entry in self.entries:
                 if start - before * LINE_PERIOD <= entry['start'] <= end + after * LINE_PERIOD:
                     entry['flags'] |= MAY_DROP
@@ -491,6 +512,51 @@ def cam_reset(run):
     run.lines(6)
     run.mark_stall_drops(before=2, after=2)
     run.frame_end()
+
+    # with the frame and a line burst running on through the release, then a burst in that frame
+    run.frame_start()
+    run.lines(2)
+    run.line(count=300, hold=True)
+    run.cam_reset(keep_levels=True)
+    for word in run.library[0][:40]:
+        run.emit(OP_WORD, a=word, cycles=1)
+    run.idle(12)
+    run.ignored_line()
+    run.frame_end()
+    run.configure(config, tables=False)
+    run.frame_start()
+    run.lines(4)
+    run.frame_end()
+    run.end()
+
+
+def reset_release(run):
+    config = Config(zero_bins=10)
+    setup(run, config)
+    run.lines(3)
+
+    # a line written while the core is held in reset, timed from the release, in both modes
+    for bypass in (False, True):
+        run.idle(3000)
+        run.core_reset(core_cycles=1600, window=0, bypass=bypass, timed=True)
+        run.idle(8)
+        run.line()
+        run.idle(2000)
+        run.frame_end()
+        run.configure(config, tables=False)
+        run.frame_start()
+        run.lines(2)
+
+    # a reset between two core edges in test mode while a line is being read
+    run.lines(2)
+    run.idle(250)
+    run.core_reset(core_cycles=0, bypass=True)
+    run.lines(3)
+    run.frame_end()
+    run.configure(config, tables=False)
+    run.frame_start()
+    run.lines(3)
+    run.frame_end()
     run.end()
 
 
@@ -501,8 +567,26 @@ def stall_brief(run):
         if stall:
             run.idle(150 + 20 * number)
             run.ready(READY_LOW, stall)
+
+    # gaps of a few cycles between lines at the FFT, each with the FIFO filling at a line's last bin
+    tail_sweep(run, range(81, 89))
     run.frame_end()
     run.end()
+
+
+def tail_sweep(run, stalls):
+    # Three lines at the full rate. A stall while the middle one is read sets the gap behind it,
+    # and a stall at its last bins fills the FIFO as its last bin arrives.
+    for stall in stalls:
+        for tail in (40, 41, 42, 43):
+            run.idle(3000)
+            run.line()
+            run.line()
+            run.idle(LINE_PERIOD - PAIRS - 1)
+            run.ready(READY_LOW, stall)
+            run.line()
+            run.idle(300)
+            run.ready(READY_TAIL, tail)
 
 
 def stall_long(run):
@@ -525,6 +609,13 @@ def stall_toggle(run):
     run.frame_start()
     run.ready(READY_ALTERNATE, 8 * 2 * 720)
     run.lines(6, period=720)
+    run.frame_end()
+
+    # bin_ready high one cycle in three, so the FIFO stays at its limit and lines run back to back
+    run.frame_start()
+    run.ready(READY_SPARSE, 2 * 12 * LINE_PERIOD)
+    run.lines(12)
+    run.mark_stall_drops(windows=run.ready_low[-1:])
     run.frame_end()
     run.end()
 
@@ -614,6 +705,7 @@ RUNS = [
     ('lengths', lengths),
     ('gaps', gaps),
     ('mixed', mixed),
+    ('reset_release', reset_release),
 ]
 
 
