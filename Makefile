@@ -67,11 +67,20 @@ place: $(LAYOUT_DIR)/place.def
 
 # picture of the placed design
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -exit flow/picture.tcl \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=2400 openroad -no_init -exit flow/picture.tcl \
 	  2>&1 | tee $(LOG_DIR)/picture.log
 	test -s $@
 
 picture: $(LAYOUT_DIR)/place.png
+
+# the small picture that the README shows, committed after each layout that changes it
+doc/images/placed.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 openroad -no_init -exit flow/picture.tcl \
+	  2>&1 | tee $(LOG_DIR)/doc_picture.log
+	test -s $@
+
+doc-picture: doc/images/placed.png
 
 # checks
 check-floorplan: $(LAYOUT_DIR)/place.def

@@ -246,19 +246,24 @@ Latency
 ~~~~~~~
 
 The latency from a line's last pixel in to its last bin out, with
-``bin_ready`` high, is at most 2,150 core cycles. The testbench measures it.
+``bin_ready`` high, is at most 2,150 core cycles. Each unit's share is fixed
+by its pipeline:
 
-==============================================================  ============
-step                                                            core cycles
-==============================================================  ============
-camera input, background and bank write (5 cam cycles)          10
-handoff through synchronizers                                   12
-gather and interpolation                                        14
-dispersion                                                      6
-FFT, first input to last positive bin (slot 1,022), pipeline    2,075
-log magnitude and FIFO                                          10
-total                                                           2,127
-==============================================================  ============
+================================================================  ============
+step                                                              core cycles
+================================================================  ============
+camera input to ``full`` raised (7 cam cycles)                    14
+``full`` through its synchronizer to the line's first slot        5
+line reader, k-remap (1), gather and interpolation (7)            8
+dispersion                                                        6
+FFT, first input to the last positive bin (slot 1,022)            2,073
+log magnitude (4) and FIFO (1)                                    5
+total                                                             2,111
+================================================================  ============
+
+The FFT's share is 1,023 cycles for the rest of the line to enter, 1,022
+slots to reach slot 1,022, and 28 pipeline registers. The testbench's
+workload run measures the total at 2,111 cycles, so 39 cycles are left.
 
 Memories
 --------
@@ -343,10 +348,12 @@ SRAM tap counts inside the 0.6 ns.
 Floorplan
 ---------
 
-The core holds 1.08 mm2 of macros and about 0.73 mm2 of standard cells.
-Utilization is cell and macro area over core area, so 54% gives about 3.35
-mm2, a first core of about 2,270 x 1,480 um (1.53:1). The outline is fixed at
-RTL freeze from the measured area at 54%, keeping this arrangement. Macros
+The core holds 1.08 mm2 of macros and about 0.87 mm2 of standard cells,
+with every flop counted at the size of its scan twin. Utilization is cell and
+macro area over core area, so 54% gives about 3.6 mm2. The macro columns fix
+the core's width at 2,270.88 um, and the height follows from the area (1,557
+um at the first placement, an outline of 1.46:1). The outline is fixed at RTL
+freeze from the measured area at 54%, keeping this arrangement. Macros
 are not rotated, and their pins, all on one long edge, face a logic channel.
 
 ==================  ============================  ================================================
@@ -365,7 +372,7 @@ gap and BANK3 (702.8 um) come to 2,250 um with the macros flush to the core's
 west edge, so the core must be at least 2,260 um wide. The stack is counted
 by column, because the macro heights differ. Under the east column (BANK1,
 BANK3, FFT_D256 and FFT_D128, each 137.0 um, and channel 1) it is 798 um,
-which leaves 682 um of channel 2 in a 1,480 um core. BANK0 and BANK1 sit over
+which leaves 759 um of channel 2 in a 1,557 um core. BANK0 and BANK1 sit over
 BANK2 and BANK3, so the four banks face one gather. The 40 um gap between
 PHASE, DISP and the macros east of them carries the interpolator output from
 channel 1 to channel 2 under a soft blockage. Halos between macros are at
@@ -382,8 +389,10 @@ where the chip's grid lands. The static drop is held to 3% per rail.
 Size
 ----
 
-The planned size is about 33,000 placed standard cells (without fill, taps or
-decap, with scan), of which about 26,700 come from synthesis and the rest
-from the clock trees, repair and hold buffers. ``TAPS`` moves about 500 cells
-a tap. Both the synthesis and the first placement counts are recorded in
-``runs/``, and ``TAPS`` is set within 4 to 7 from the placed count.
+The plan put the block at about 33,000 placed standard cells (without fill,
+taps or decap, with scan). Trial synthesis and placement measured about
+39,400 cells after synthesis and 44,800 after placement at every tap count
+from 4 to 7, because the arithmetic is larger than the plan assumed and the
+tap count barely moves it (the weights narrow as the taps grow). The planned
+size is therefore about 45,000 placed cells, and ``TAPS`` stays at 6. The
+record of those runs is in ``runs/``.

@@ -9,4 +9,4 @@ foreach lef $sram_lefs {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 2400 $::env(PICTURE_PNG)
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
