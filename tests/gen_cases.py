@@ -38,6 +38,9 @@ OP_DROPS = 8
 # word option: cam_frame_valid rises with the word
 WORD_FRAME_HIGH = 3
 
+# line option: cam_frame_valid rises with the first pair
+LINE_FRAME_RISE = 1 << 23
+
 # line entry flags
 MAY_DROP = 1
 MUST_DROP = 2
@@ -61,6 +64,11 @@ TIMED_START = 1 << 30
 NO_SLOT = 0xffff
 NO_TAG = 0xffff
 END_ENTRY = (1 << 64) - 1
+
+# clipped library lines that share a pixel just under full scale (4089, then 4095 at pixel 407)
+RAIL_SEED = 34
+RAIL_RAISE = 11
+RAIL_PIXEL = 407
 
 # x(n) of the spectrometer, in pixels
 REMAP = (4.0, 0.97, 2.0e-5, 1.0e-9)
@@ -134,6 +142,26 @@ def linear_phase_table(taps):
     return table
 
 
+def inverted_phase_table(taps):
+    # the two-tap table negated at twice the gain, which reaches the lowest weight code
+    bits = model.weight_bits(taps)
+    mask = (1 << bits) - 1
+    table = []
+    for entry in linear_phase_table(taps):
+        inverted = 0
+        for tap, weight in enumerate(model.unpack_weights(entry, taps)):
+            inverted |= (-2 * weight & mask) << (tap * bits)
+        table.append(inverted)
+    return table
+
+
+PHASE_TABLES = {
+    'sinc': model.make_phase_table,
+    'linear': linear_phase_table,
+    'inverted': inverted_phase_table,
+}
+
+
 def core_words(cubic=REMAP, zero_bins=8, mean_enable=1):
     registers = model.cubic_registers(*cubic)
     words = []
@@ -171,6 +199,7 @@ class Run:
         self.history = []
         self.min_drops = 0
         self.ready_low = []
+        self.last_result = None
 
     # stimulus
     def emit(self, op, a=0, b=0, cycles=0):
@@ -219,7 +248,7 @@ class Run:
         words = core_words(config.cubic, config.zero_bins, config.mean_enable)
         self.packet(model.register_packets(model.TARGET_CORE, 0, words)[0])
         if tables:
-            phase = model.make_phase_table(model.TAPS) if config.phase == 'sinc' else linear_phase_table(model.TAPS)
+            phase = PHASE_TABLES[config.phase](model.TAPS)
             for packet in model.table_packets(model.TARGET_PHASE, phase):
                 self.packet(packet)
             for packet in model.table_packets(model.TARGET_DISP, model.make_disp_table(*config.dispersion)):
@@ -239,14 +268,19 @@ class Run:
         self.next_spectrum = (index + 1) % LIBRARY_LINES
         return index
 
-    def line(self, count=PAIRS, flags=0, cut=None, hold=False, period=LINE_PERIOD):
-        assert self.frame
+    def line(self, count=PAIRS, flags=0, cut=None, hold=False, period=LINE_PERIOD, spectrum=None, frame_rise=False):
+        assert self.frame != frame_rise
+        if frame_rise:
+            self.frame = True
+            self.tag = 0
         self.wait_start(period)
-        index = self.spectrum()
+        index = self.spectrum() if spectrum is None else spectrum
         words = [self.library[index][q % PAIRS] for q in range(count)]
         counted = words[:cut] if cut is not None else words
         entry = {'tag': self.tag, 'flags': flags, 'slot': NO_SLOT, 'alt': NO_SLOT, 'start': self.cycle}
-        self.emit(OP_LINE, a=index, b=count | (cut or 0) << 16 | int(hold) << 31, cycles=count + (0 if hold else 1))
+        option = LINE_FRAME_RISE if frame_rise else 0
+        self.emit(OP_LINE, a=index | option, b=count | (cut or 0) << 16 | int(hold) << 31,
+                  cycles=count + (0 if hold else 1))
         self.tag += 1
         if cut is not None:
             self.frame = False
@@ -262,6 +296,7 @@ class Run:
             else:
                 entry['slot'] = self.add_slot(result['values'])
                 self.history = (self.history + [(entry, snapshot, counted)])[-6:]
+                self.last_result = result
         self.entries.append(entry)
         return entry
 
@@ -435,6 +470,25 @@ def registers(run):
     run.frame_start()
     run.lines(3)
     run.frame_end()
+
+    # seed just under full scale, then step past it at the largest BG_STEP
+    run.packet(model.register_packets(model.TARGET_CAM, 0, [255, 1])[0])
+    run.frame_start()
+    run.line(spectrum=RAIL_SEED)
+    run.line(spectrum=RAIL_RAISE)
+    assert run.model.bg[RAIL_PIXEL] == 0xffff
+    run.lines(2)
+    run.frame_end()
+
+    # a clipped line through the inverted PHASE table reaches both rails of the interpolator
+    run.configure(Config(phase='inverted'))
+    run.packet(model.register_packets(model.TARGET_CAM, 1, [1])[0])
+    run.frame_start()
+    run.line()
+    run.line(spectrum=RAIL_RAISE)
+    assert {-0x8000, 0x7fff} <= set(run.last_result['y'])
+    run.lines(2)
+    run.frame_end()
     run.end()
 
 
@@ -468,6 +522,35 @@ def core_reset(run):
     run.lines(4)
     run.idle(100)
     run.core_reset(window=6)
+    run.frame_end()
+    run.configure(config, tables=False)
+    run.frame_start()
+    run.lines(3)
+    run.frame_end()
+
+    # two lines written during a long reset, so that both halves are offered at the release
+    run.idle(3000)
+    run.frame_start()
+    run.core_reset(core_cycles=2600, window=0)
+    run.idle(8)
+    run.lines(2)
+    run.idle(1200)
+    run.frame_end()
+    run.configure(config, tables=False)
+    run.frame_start()
+    run.lines(2)
+
+    # An older line waits in half 1 and a newer one is written into the half that the reset frees.
+    # The stall starts while the last of these five lines is read, which holds half 0.
+    run.lines(3)
+    run.idle(40)
+    run.ready(READY_LOW, 3000)
+    run.line()
+    run.idle(100)
+    run.core_reset(core_cycles=2600, window=4)
+    run.idle(8)
+    run.line()
+    run.idle(1200)
     run.frame_end()
     run.configure(config, tables=False)
     run.frame_start()
@@ -527,6 +610,16 @@ def cam_reset(run):
     run.frame_start()
     run.lines(4)
     run.frame_end()
+
+    # frames that rise with the first pair of their first line, after a reset and after a frame
+    run.idle(600)
+    run.cam_reset()
+    run.probe()
+    run.configure(config, tables=False)
+    for _ in range(2):
+        run.line(frame_rise=True)
+        run.lines(2)
+        run.frame_end()
     run.end()
 
 
