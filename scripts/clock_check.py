@@ -30,7 +30,7 @@ OTHER = [
     ("done", re.compile(r"clock_check done (\S+) (\d+)$")),
 ]
 TOOL_FAULT = re.compile(r"^(Error|\[ERROR)|Segmentation fault|Abort", re.IGNORECASE)
-SEQUENTIAL_MASTER = re.compile(r"^(sg13g2_s?df\w*|sg13g2_dl\w*|RM_IHPSG13\w+)$")
+SEQUENTIAL_MASTER = re.compile(r"^(sg13g2_s?df\w*|sg13g2_dl[hl]\w*|RM_IHPSG13\w+)$")
 
 
 class CheckError(Exception):
