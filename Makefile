@@ -1,4 +1,4 @@
-# A-scan block: synthesis and layout through detailed placement
+# A-scan block: synthesis, layout, GDS and sign-off
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -16,8 +16,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/checks.mk
 
-.PHONY: all ci test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan clean FORCE
+.PHONY: all ci test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
+  cts route final gds routed-picture signoff signoff-quick clean FORCE
 all: place picture check-floorplan
 
 # A stage reruns when the content of its inputs changes, not their dates: each
@@ -65,6 +67,54 @@ $(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/place.sha256
 
 place: $(LAYOUT_DIR)/place.def
 
+# clock trees, port buffers and timing repair in both modes
+LOAD_SCRIPTS := flow/settings.tcl flow/load.tcl flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc \
+  $(LAYOUT_HOOKS)
+$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/place.def $(LOAD_SCRIPTS) flow/cts.tcl flow/repair_hold.tcl FORCE
+	$(call input_hashes,$(THREADS))
+
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.sha256
+	$(call layout_stage,flow/cts.tcl,) 2>&1 | tee $(LOG_DIR)/cts.log
+	$(call check_logs,cts,$(LOG_DIR)/cts.log)
+
+cts: $(LAYOUT_DIR)/cts.def
+
+# global route, antenna repair, fill and detailed route
+$(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.def $(LOAD_SCRIPTS) flow/route.tcl flow/repair_hold.tcl FORCE
+	$(call input_hashes,$(THREADS))
+
+$(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.sha256
+	$(call layout_stage,flow/route.tcl,) 2>&1 | tee $(LOG_DIR)/route.log
+	$(call check_logs,route,$(LOG_DIR)/route.log)
+
+route: $(LAYOUT_DIR)/route.def
+
+# final database, DEF and netlist, and timing on extracted wires
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/route.def $(LOAD_SCRIPTS) flow/final.tcl FORCE
+	$(call input_hashes,$(THREADS))
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.sha256
+	$(call layout_stage,flow/final.tcl,) 2>&1 | tee $(LOG_DIR)/final.log
+	$(call check_logs,final,$(LOG_DIR)/final.log)
+
+final: $(LAYOUT_DIR)/final.def
+
+# GDS merged with the cells' and SRAMs' layouts
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd views_file=$(LAYOUT_DIR)/final_views.txt -rd gds_file=$@ \
+	  -rd top=ascan 2>&1 | tee $(LOG_DIR)/gds.log
+	test -s $@
+
+gds: $(LAYOUT_DIR)/final.gds
+
+# picture of the routed design at the size of the README's, for doc/images
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 openroad -no_init -exit flow/picture.tcl \
+	  2>&1 | tee $(LOG_DIR)/routed_picture.log
+	test -s $@
+
+routed-picture: $(LAYOUT_DIR)/routed.png
+
 # picture of the placed design
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=2400 openroad -no_init -exit flow/picture.tcl \
@@ -110,6 +160,14 @@ test-cases:
 
 signoff-function:
 	signoff run signoff/ascan.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# The whole sign-off run, from the RTL to the GDS. It takes tens of minutes.
+signoff: $(LAYOUT_DIR)/final.gds
+	signoff run signoff/ascan.toml --out $(BUILD)/signoff
+
+# timing and electrical checks alone, between layouts
+signoff-quick: $(LAYOUT_DIR)/final.gds
+	signoff run signoff/ascan.toml --only slack,electrical --out $(BUILD)/signoff_quick
 
 # everything that runs on each landing
 ci: test-model test-cases test-units signoff-function place check-floorplan equivalence early

@@ -130,7 +130,7 @@ foreach column {0 1 2} {
       set stack [expr {$stack + [dict get $macro height]}]
     }
   }
-  set back_to_back [expr {max($back_to_back, $stack)}]
+  set back_to_back [expr {max($back_to_back, $stack + round($macro_well_gap * $dbu))}]
 }
 set least_height [expr {$bank_height + round(($channel1_height + $channel2_min_height) * $dbu) \
   + $back_to_back + [row_height_of D]}]
@@ -168,6 +168,11 @@ dict for {key macro} $macros {
   }
 }
 set row_b_top [expr {min([dict get $place bank0], [dict get $place bank1]) - round($channel1_height * $dbu)}]
+
+# Rows B and C stand back to back with some p-well between them. The SRAMs'
+# n-wells reach their edges, and DRC wants 1.8 um of p-well between n-wells
+# of different nets (NW.b1), which DISP and PHASE missed at 1.44 um apart.
+set well_gap [expr {round($macro_well_gap * $dbu)}]
 dict for {key macro} $macros {
   if {[dict get $macro row] eq "B"} {
     dict set place $key [snap_down [expr {$row_b_top - [dict get $macro height]}] $row_height]
@@ -177,7 +182,7 @@ dict for {key macro} $macros {
   if {[dict get $macro row] eq "C"} {
     dict for {other above} $macros {
       if {[dict get $above row] eq "B" && [dict get $above column] == [dict get $macro column]} {
-        dict set place $key [snap_down [expr {[dict get $place $other] - [dict get $macro height]}] $row_height]
+        dict set place $key [snap_down [expr {[dict get $place $other] - [dict get $macro height] - $well_gap}] $row_height]
       }
     }
   }

@@ -28,9 +28,13 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 global_placement -incremental -density $place_density
 
-# electrical repair, scan_en included, and legal places
+# Electrical repair and legal places. The timer holds scan_en constant, so
+# repair sees no load on it (-case_ports left its 8,410 pins on the port), and
+# its buffer tree is built with the case analysis lifted for this repair alone.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 

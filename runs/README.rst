@@ -4,7 +4,11 @@ Runs
 Each run that decided something has a short record beside this table. WNS and
 TNS are setup slack in functional mode at the slow corner (1.08 V, 125 C)
 with 5% derates and the locked uncertainties. Hold is the worst hold slack
-at the same corner. Cells are standard cells without fill, taps or decap.
+at the same corner before the clock tree, and over both modes and all three
+corners from the tree on, where the fast corner binds. Figures from the
+tree on are the flow's, with propagated clocks, and the routed row is timed
+on extracted wires. DRC counts the router's markers, and in a sign-off row
+the kit's deck's. Cells are standard cells without fill, taps or decap.
 Area is standard-cell area; the ten SRAMs add 1,079,492 um2.
 
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
@@ -14,9 +18,16 @@ r01    ae5eacb   4          placement     -0.288    -1.716   -0.66      not run 
 r01    ae5eacb   5          placement     -0.140    -0.274   -0.64      not run   no     44,656    863,506
 r01    ae5eacb   6          placement     +0.164    0.000    -0.65      not run   no     44,837    865,959
 r01    ae5eacb   7          placement     -0.369    -2.662   -0.65      not run   no     45,760    875,203
+r02    9c106f7+  6          placement     -0.416    -2.673   -0.65      not run   no     46,185    876,319
+r02    9c106f7+  6          clock tree    +0.589    0.000    +0.050     not run   no     48,260    904,986
+r02    9c106f7+  6          routed        +0.715    0.000    +0.051     0         0      48,553    907,659
+r02    9c106f7+  6          sign-off      +0.594    0.000    +0.046     0         0      48,553    907,659
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
 Records:
 
 * ``r01_trial_placement.rst``: first synthesis and placement of the whole
   block, the unit area cuts before it, and the tap count.
+* ``r02_first_routed.rst``: clock trees, routing, GDS and the first whole
+  sign-off run. ``9c106f7+`` is that commit with the flow changes of the
+  record.

@@ -94,3 +94,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "fft_twiddle"
+text = ["default: entry = '0;"]
+reason = "the octant fold limits step to 0 through 128, and each of those codes has its own case item, so no index reaches the default"
