@@ -18,7 +18,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
 
-.PHONY: all ci test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
+.PHONY: all ci own-checks test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
   cts route final gds routed-picture signoff signoff-quick clean FORCE
 all: place picture check-floorplan
 
@@ -159,10 +159,16 @@ test-cases:
 	git diff --exit-code --stat -- tests/cases rtl/fft_twiddle.sv
 
 signoff-function:
-	signoff run signoff/ascan.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/ascan.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The whole sign-off run, from the RTL to the GDS. It takes tens of minutes.
-signoff: $(LAYOUT_DIR)/final.gds
+# the project's own checks on the routed layout
+own-checks: $(LAYOUT_DIR)/final.gds
+	$(MAKE) check-floorplan four-state
+	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(LAYOUT_DIR)/final.def
+
+# The whole sign-off run, from the RTL to the GDS, after the project's own
+# checks. It takes over an hour, most of it in DRC.
+signoff: own-checks
 	signoff run signoff/ascan.toml --out $(BUILD)/signoff
 
 # timing and electrical checks alone, between layouts
@@ -170,7 +176,7 @@ signoff-quick: $(LAYOUT_DIR)/final.gds
 	signoff run signoff/ascan.toml --only slack,electrical --out $(BUILD)/signoff_quick
 
 # everything that runs on each landing
-ci: test-model test-cases test-units signoff-function place check-floorplan equivalence early
+ci: test-model test-cases test-units signoff-function place check-floorplan equivalence early four-state scan-shift four-state-layout
 
 clean:
 	rm -rf $(BUILD)

@@ -112,6 +112,8 @@ if {[llength $chains] != $scan_chain_count} {
 }
 
 # stitch scan_in, the flops and scan_out of each chain
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set scan_out_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
 set index 0
 foreach chain $chains {
   if {[llength $chain] > $scan_chain_limit} {
@@ -143,7 +145,17 @@ foreach chain $chains {
       odb::dbNet_destroy $old
     }
   }
-  $output connect $previous
+  # Gate the chain's output with scan_en, so that scan_out reads 0 in functional
+  # mode and never the X of a last flop without reset.
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+  set last_box [[lindex $chain end] getBBox]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_en_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm X] connect $gated
+  $output connect $gated
   puts [format "scan: chain %d on %s, %d flops" $index [lindex $chain_clocks $index] [llength $chain]]
   incr index
 }

@@ -113,7 +113,9 @@ def buffered_readers(design, net, pin_net):
         current = pending.pop()
         for inst, pin in design["nets"].get(current, []):
             master = design["components"].get(inst, {}).get("master", "")
-            if master.startswith("sg13g2_buf") and pin == "A":
+            passes = master.startswith("sg13g2_buf") or (
+                master.startswith("sg13g2_and2") and inst.startswith("scan_out_gate_"))
+            if passes and pin == "A":
                 output = pin_net.get((inst, "X"))
                 if output:
                     pending.append(output)

@@ -146,6 +146,9 @@ class Netlist:
                     found.append(("flop", name, inverted))
                 elif BUFFER.match(master) and pin == "A":
                     queue.append((self.pins[name]["X"], inverted))
+                elif master.startswith("sg13g2_and2") and name.startswith("scan_out_gate_") and pin == "A":
+                    # the output gate opens with scan_en, which the shift holds high
+                    queue.append((self.pins[name]["X"], inverted))
                 elif INVERTER.match(master) and pin == "A":
                     queue.append((self.pins[name]["Y"], not inverted))
         return found

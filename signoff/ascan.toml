@@ -78,11 +78,6 @@ scheme = "qualified"
 from = ["u_line_writer.desc_packet", "u_line_writer.desc_sum", "u_line_writer.desc_tag", "u_line_writer.desc_seq"]
 reason = "descriptors are written before full[h] rises and held until taken[h] is seen"
 
-[[crossing]]
-scheme = "qualified"
-from = ["g_bank*u_macro"]
-reason = "a bank half is written on cam_clk and read on core_clk only after full[h] is seen through its synchronizer"
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
