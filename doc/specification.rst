@@ -306,6 +306,11 @@ rising until ``taken`` is seen. Every crossing path is bounded by
 -hold``, so a bank word or descriptor bit arrives within one core period of
 the later ``full`` edge and two synchronizer stages follow it.
 
+The bank words cross inside the two-port SRAMs, where a structural check of
+the netlist sees no path between the clocks: their safety rests on the
+handshake, which the unit and top-level testbenches exercise with each reset
+alone and with both halves full.
+
 Each domain has its own reset, asserted asynchronously and released through
 a reset synchronizer. In ``test_mode`` the synchronizers are bypassed so that
 the tester controls the resets during scan capture.
@@ -317,7 +322,9 @@ Every flop is a mux-D scan flop (``sg13g2_sdfrbpq_1``), inserted after the
 floorplan and stitched by location after the first global placement into ten
 chains of at most 1,000 flops. Chain 0 holds the cam domain's flops and
 chains 1 to 9 the core domain's, so each chain has one clock. No chain ends
-on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
+on a synchronizer's first stage. Each ``scan_out`` is the last flop of its
+chain gated by ``scan_en``, so it reads 0 in functional mode rather than the
+unknown value of a last flop without reset. Clock gates are ``sg13g2_slgcp_1`` behind
 the ``clock_gate`` wrapper with ``scan_en`` on their test enable, so every
 gated flop shifts. The FFT's flop delays, the FIFO and the configuration
 registers are gated by their enables, which also removes their hold muxes.
@@ -343,7 +350,10 @@ pin may be tapped up to 0.3 ns ahead of their clocks. Every other
 register-to-register path is pipelined for 8.0 ns, because the 125 MHz grade
 may add no flop. The insertion delay of each clock is at most 3.0 ns and its
 skew at most 0.6 ns over every sink, SRAM clock pins included, so an early
-SRAM tap counts inside the 0.6 ns.
+SRAM tap counts inside the 0.6 ns. The trees are built for balance with the
+SRAM clock pins as plain sinks, because every SRAM read path kept more than
+0.7 ns of setup slack on extracted wires, so no early tap is needed at the
+base grade.
 
 Floorplan
 ---------
@@ -361,7 +371,7 @@ row, south first    orientation, pins face        west to east
 ==================  ============================  ================================================
 D, south edge       MX, north                     free logic area, FFT_D128 at the east end
 channel 2                                         dispersion, FFT, log magnitude, FIFO, bin pins
-C, abutting B       R0, south                     DISP, FFT_D512, FFT_D256
+C, under B          R0, south                     DISP, FFT_D512, FFT_D256
 B                   MX, north                     PHASE, BANK2, BANK3
 channel 1, 250 um                                 ingest under BG, gather at the centre of the banks
 A, north edge       R0, south                     BG, BANK0, BANK1
@@ -372,8 +382,10 @@ gap and BANK3 (702.8 um) come to 2,250 um with the macros flush to the core's
 west edge, so the core must be at least 2,260 um wide. The stack is counted
 by column, because the macro heights differ. Under the east column (BANK1,
 BANK3, FFT_D256 and FFT_D128, each 137.0 um, and channel 1) it is 798 um,
-which leaves 759 um of channel 2 in a 1,557 um core. BANK0 and BANK1 sit over
-BANK2 and BANK3, so the four banks face one gather. The 40 um gap between
+which leaves 759 um of channel 2 in a 1,557 um core. Rows B and C stand back to
+back, at least 1.8 um apart, because the SRAMs' n-wells reach their edges and
+the kit wants 1.8 um of p-well between n-wells of different nets. BANK0 and
+BANK1 sit over BANK2 and BANK3, so the four banks face one gather. The 40 um gap between
 PHASE, DISP and the macros east of them carries the interpolator output from
 channel 1 to channel 2 under a soft blockage. Halos between macros are at
 least 20 um.
@@ -395,4 +407,5 @@ taps or decap, with scan). Trial synthesis and placement measured about
 from 4 to 7, because the arithmetic is larger than the plan assumed and the
 tap count barely moves it (the weights narrow as the taps grow). The planned
 size is therefore about 45,000 placed cells, and ``TAPS`` stays at 6. The
-record of those runs is in ``runs/``.
+clock trees and repair bring the routed block to about 48,500 cells. The
+records of those runs are in ``runs/``.
