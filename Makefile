@@ -124,13 +124,11 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
 picture: $(LAYOUT_DIR)/place.png
 
 # the small picture that the README shows, committed after each layout that changes it
-doc/images/placed.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
+doc/images/routed.png: $(LAYOUT_DIR)/routed.png
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 openroad -no_init -exit flow/picture.tcl \
-	  2>&1 | tee $(LOG_DIR)/doc_picture.log
-	test -s $@
+	cp $< $@
 
-doc-picture: doc/images/placed.png
+doc-picture: doc/images/routed.png
 
 # checks
 check-floorplan: $(LAYOUT_DIR)/place.def
@@ -170,6 +168,8 @@ own-checks: $(LAYOUT_DIR)/final.gds
 # checks. It takes over an hour, most of it in DRC.
 signoff: own-checks
 	signoff run signoff/ascan.toml --out $(BUILD)/signoff
+	$(MAKE) clock-check CHECK_LAYOUT=$(LAYOUT_DIR)/final.def \
+	  CHECK_SPEF='$(BUILD)/signoff/parasitics/{library_corner}.spef'
 
 # timing and electrical checks alone, between layouts
 signoff-quick: $(LAYOUT_DIR)/final.gds

@@ -52,6 +52,9 @@ set macro_well_gap 1.8
 set channel1_height 250.0
 set channel2_min_height 100.0
 
+# outline fixed at RTL freeze, from the measured area at 54% (core, um)
+set frozen_core_um {2270.88 1557.36}
+
 # Macro rows from north to south. Each entry is a macro, a pattern on its
 # instance name and its column; rows B and C stand back to back.
 set macro_rows {

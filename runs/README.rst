@@ -22,6 +22,8 @@ r02    9c106f7+  6          placement     -0.416    -2.673   -0.65      not run 
 r02    9c106f7+  6          clock tree    +0.589    0.000    +0.050     not run   no     48,260    904,986
 r02    9c106f7+  6          routed        +0.715    0.000    +0.051     0         0      48,553    907,659
 r02    9c106f7+  6          sign-off      +0.594    0.000    +0.046     0         0      48,553    907,659
+r03    0889e6a   6          routed        +0.853    0.000    +0.047     0         0      48,307    907,634
+r03    0889e6a   6          sign-off      +0.782    0.000    +0.042     0         0      48,307    907,634
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
 Records:
@@ -31,3 +33,5 @@ Records:
 * ``r02_first_routed.rst``: clock trees, routing, GDS and the first whole
   sign-off run. ``9c106f7+`` is that commit with the flow changes of the
   record.
+* ``r03_signoff_pass.rst``: gated scan outputs and the whole sign-off run
+  that passed.

@@ -43,7 +43,7 @@ def say(text):
 
 def run_corner(corner, args, out_dir):
     cell_suffix, sram_suffix = CORNERS[corner]
-    spef = args.spef.format(corner=corner) if args.spef else ""
+    spef = args.spef.format(corner=corner, library_corner=cell_suffix) if args.spef else ""
     if spef and not pathlib.Path(spef).is_file():
         raise CheckError(f"{corner}: no SPEF {spef}")
     env = dict(os.environ,

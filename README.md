@@ -7,49 +7,59 @@ background, resamples each line to linear wavenumber with a windowed-sinc
 interpolator, multiplies it by a dispersion phasor, transforms it with a
 1,024-point streaming FFT and sends the 512 positive-depth bins as log2 of
 the squared magnitude to the DMA engine on `core_clk`. It holds ten SRAMs
-and about 45,000 standard cells, and closes at 120 MHz, with a 125 MHz grade
+and about 48,000 standard cells, and closes at 120 MHz, with a 125 MHz grade
 to follow by timing ECO.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the placed design of run r01 (commit ae5eacb): the bank rows
-and channel 1 in the north, the FFT and output logic in channel 2 in the
-south, camera pins on the west edge and bin pins on the east edge.
+The picture is the routed layout of run r03 (`make doc-picture`, commit
+0889e6a): the BG and bank rows with channel 1 in the north, DISP, PHASE and
+the FFT delays below them, and the FFT and output logic in channel 2 in the
+south, with the camera pins on the west edge and the bin pins on the east
+edge.
 
 ## Status
 
-The block is **not signed off**. The RTL, its testbench and the flow through
-detailed placement are in place; clock trees, routing, GDS and the full
-sign-off run are not done yet.
+The 120 MHz base is **signed off**: the whole sign-off run r03 ended SIGNOFF
+PASS (29 checks, both modes, slow, typical and fast corners), and the
+project's own checks passed on the same layout. The block is one flat level,
+so its timing is its flat timing. The 125 MHz grade by timing ECO is not
+started. The RTL is frozen at commit a5d28f1 (`rtl/` is unchanged since); a
+later RTL change needs a reason from a report, a review finding or a failing
+test. The outline was fixed at the freeze (`frozen_core_um` in
+`flow/settings.tcl`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, base grade | 8.333 ns (120 MHz) | WNS +0.164 ns, TNS 0 at placement, ideal clocks | run r01, commit ae5eacb |
+| core clock, base grade | 8.333 ns (120 MHz) | setup +0.782 ns, hold +0.042 ns (worst over modes and corners) | sign-off r03, commit 0889e6a |
 | core clock, speed grade | 8.0 ns (125 MHz) by ECO | not started | |
-| camera clock | 16.666 ns, asynchronous | met at placement | run r01 |
-| line interval | at most 1,088 core cycles | 1,088 (the camera's rate) | bench workload, commit a58bb81 |
-| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 | bench workload, commit a58bb81 |
-| insertion delay, skew | 3.0 ns, 0.6 ns per clock | not measured (no tree yet) | |
-| static IR drop | 3% per rail | not measured | |
-| scan | chains of at most 1,000 flops, one clock each | 569 on `cam_clk`, 9 x 863 on `core_clk` | run r01 |
-| utilization | 54% | 55.0% | run r01 |
-| outline | about 1.5:1 | 2,270.88 x 1,557.36 um core (1.46:1) | run r01 |
-| size | about 33,000 placed cells (plan) | 44,837 placed, 39,438 synthesized; planned size corrected to about 45,000 | run r01 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off command, commit a58bb81 |
+| camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r03 |
+| line interval | at most 1,088 core cycles | 1,088 (the camera's rate) | bench workload, sign-off r03 |
+| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 | bench workload, sign-off r03 |
+| insertion delay | at most 3.0 ns per clock | 1.50 ns `core_clk`, 0.90 ns `cam_clk` (slow, extracted, every sink) | clock check on r03 |
+| skew | at most 0.6 ns per clock | 0.19 ns `core_clk`, 0.10 ns `cam_clk` (slow) | clock check on r03 |
+| static IR drop | 3% per rail | 0.091% | sign-off r03 |
+| scan | chains of at most 1,000 flops, one clock each | 569 on `cam_clk`, 9 x 863 on `core_clk`; all shift | scan shift on r03 |
+| utilization | 54% at RTL freeze | 55.3% placed, 56.2% routed | r03 |
+| outline | about 1.5:1 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die | r03 |
+| size | about 33,000 placed cells (plan) | 48,307 routed, 39,428 synthesized; planned size corrected to about 45,000 placed | runs r01, r03 |
+| coverage | 90% of lines and branches | 100% and 99.82% | sign-off r03 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off r03 |
+| DRC, LVS | no violation | 0, LVS matched | sign-off r03 |
 
-Closed: the bit-exact reference model; all RTL units with unit testbenches;
-the top-level testbench (twelve runs, passing in both simulators and under
-the sign-off command); mutants; equivalence of the placed scan netlist with
-the RTL; the early sign-off checks of the constraints (`sdc`, `constrained`,
-`exceptions`).
+Open:
 
-Open: clock trees and the project's insertion and skew script, hold repair
-(hold is -0.65 ns at the SRAM pins before any tree), routing, GDS, the full
-sign-off run in both modes, coverage, gate-level and scan shift simulation,
-the four-state simulation, horizontal Metal5 stripes in the core grid (the
-grid builder stopped with PDN-0179, so only the SRAMs have Metal5 straps), a
-zero capacitance limit on the SRAM outputs in their Liberty, and the 125 MHz
-ECO.
+* The 125 MHz speed grade and its ECO rounds.
+* Sign-off's DRC notes that density rules were not run.
+* Sign-off's `rtl` check rests 320 of 28,084 compare points (the dispersion
+  products) on 20,000 random cycles rather than a proof. The placed netlist
+  is proved equal to the RTL by the equivalence target.
+* Two mutants survive (a register loaded before every use, and an address
+  bit flipped and restored before the table write); neither can change an
+  output. One branch (the -j rotation's clamp at -8192) is not reached by the
+  bench.
+* A stall sweep in the bench that catches one mutant depends on the
+  pipeline's present latency (see `tb/README.rst`).
 
 ## Use
 
@@ -60,13 +70,21 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's tests, regenerates every test case and fails if one
 differs from the tree, runs every unit testbench and the top-level testbench
 in the simulator, runs `signoff run signoff/ascan.toml --only
-lock,design,bench,mutants`, synthesizes and places the block, holds the
-placed design to the floorplan and scan targets, proves the placed netlist
-equal to the RTL, and runs `signoff run --early` on the placed DEF. It takes
-about six minutes on 8 threads.
+lock,design,bench,coverage,mutants`, synthesizes and places the block, holds
+the placed design to the floorplan and scan targets, proves the placed
+netlist equal to the RTL, runs `signoff run --early` on the placed DEF, and
+runs the four-state and scan shift simulations. It takes about ten minutes
+on 8 threads.
 
-Single steps: `make synth`, `make place`, `make picture`, `make
-check-floorplan`, `make equivalence`, `make early`, `make test-units`, `make
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the
+project's own checks (floorplan, clock insertion and skew over every sink,
+scan shift, four-state), then the sign-off command whole, and the clock
+check again on the extracted parasitics. It takes about 90 minutes, most of
+it in DRC.
+
+Single steps: `make synth`, `make place`, `make cts`, `make route`, `make
+gds`, `make picture`, `make check-floorplan`, `make clock-check`, `make
+scan-shift`, `make four-state`, `make equivalence`, `make early`, `make test-units`, `make
 test-bench`, `make test-model`. `THREADS` (8) sets the thread count of
 synthesis and layout; runs repeat exactly at a fixed count. Outputs go to
 `build/`.
