@@ -30,8 +30,8 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk cam_clk}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
 set_load 0.020 [get_ports {bin_value[*] bin_index[*] bin_tag[*] bin_valid scan_out[*]}]
 
-# Port budgets count from the mean clock arrival at the registers, so the helper
-# gives a reference pin once the tree is built.
+# Port budgets count from the mean clock arrival at the registers, so
+# at_mean_arrival gives a reference pin once the tree is built.
 source /opt/signoff/sdc.tcl
 set at_cam [at_mean_arrival cam_clk]
 set at_core [at_mean_arrival core_clk]
