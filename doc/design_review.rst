@@ -6,7 +6,8 @@ it: area and pin counts against the floorplan, timing budgets across the
 clock boundary and the corners, the clock and power plans, and the design's
 own hazards. Each fault below was shown with a failing case, and the
 specification carries its fix. R11 was found while the packet format was
-written down, and was reviewed the same way.
+written down, and was reviewed the same way. R12 to R15 come from a second
+reading of the plan against the requirements, after the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +117,57 @@ written down, and was reviewed the same way.
      - medium
      - DISP loads in four packets (128 entries, 384 data words each).
      - Bench: full DISP load in four packets, checked through the output.
+   * - R12
+     - The plan let lines and packets start at most once every 544 cam
+       cycles at either grade. The 125 MHz grade serves a camera that starts
+       a line every 535.7 cam cycles, and the required rate there (1,088 core
+       cycles) is 522.2 cam cycles, so the rule forbade the grade's purpose
+       and the bench never sent lines closer than 544.
+     - high
+     - The rule is 1,088 core periods: 544 cam cycles at 120 MHz and 523 at
+       125 MHz. The design needed no change: at 523 the half is free 35 cam
+       cycles before it is needed.
+     - Bench: every full-rate spacing follows the core period, and the
+       ``grade125`` run sends lines and packets back to back at 523 with an
+       8.0 ns core clock; cam unit test at 523.
+   * - R13
+     - At the end of a frame, ``bin_ready`` low for 300 core cycles while the
+       first of the last two lines is read delays its half's release past the
+       start of a DISP packet sent at the minimum spacing. The packet found
+       no free half and was dropped silently, and the next frame ran with a
+       partly old phasor table.
+     - high
+     - The interface allows ``bin_ready`` low for at most 64 core cycles in
+       the 2,176 before a start. A dropped packet of any kind now stops
+       every line at the writer until a ``RESUME`` command, so a stale table
+       never gives bins.
+     - Bench: a 64-cycle stall at the worst place keeps the packet, a
+       300-cycle stall drops it and the lines after it until the reload and
+       ``RESUME``; malformed packets in the ``packets`` run; cam unit test for
+       each kind of drop.
+   * - R14
+     - A reset asserted just before a clock edge cleared the flops behind
+       the SRAM address, data and enable pins at once, so the pins changed
+       inside the macro's setup and hold window during a PHASE or DISP
+       access or a bank write. The tables and a taken bank half, promised to
+       survive a reset, could be disturbed, and recovery and removal checks
+       time only the release.
+     - high
+     - Each reset is synchronized on assertion too. The second synchronizer
+       stage disables the domain's SRAM ports, and the third resets the
+       logic one cycle later.
+     - Reset unit test (``tests/units/reset``): 20 resets of each domain off
+       both clocks' edges, checking at every macro port that no enable pin
+       changes off an edge and no address or data pin changes while the port
+       is enabled. It fails on the previous RTL (222 pin changes off an edge).
+   * - R15
+     - A one-register packet changing ``ZERO_BINS``, sent at the minimum
+       spacing after a frame's last line, is applied as that line leaves
+       dispersion, before the line's first flag reaches log magnitude. A
+       shadow copied there would take the new count for the old line.
+     - medium
+     - Already handled by the design: the count travels in the line's
+       information word, captured when the reader starts the line.
+     - Bench ``registers`` run: ``ZERO_BINS`` and ``MEAN_ENABLE`` packets at
+       the minimum spacing, both lines checked; the run fails on a copy of
+       the RTL that takes the count from the live register.

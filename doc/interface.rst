@@ -52,10 +52,27 @@ of ``cam_frame_valid``, including dropped lines, so a dropped line's tag is
 missing from the bins. The tag wraps modulo 2**16. The first line after a cam
 reset or a ``RESEED`` command seeds the background, and its bins are all zero.
 
-Lines and packets together may start at most once every 544 ``cam_clk``
-cycles. This is a rule for the sender; it keeps a free bank half ready at
-every start. A line or packet that finds no free half (because ``bin_ready``
-has been low and the core has fallen behind) is dropped whole.
+Lines and packets together may start at most once every 1,088 ``core_clk``
+periods: 544 ``cam_clk`` cycles at 120 MHz and 523 at 125 MHz. This is a
+rule for the sender. It keeps a free bank half ready at every start, provided
+that ``bin_ready`` was low for no more than 64 core cycles in total during the
+2,176 core cycles before the start. A longer stall holds the reader, and a
+line or packet that then finds no free half is dropped whole.
+
+Dropped packets
+~~~~~~~~~~~~~~~
+
+A packet can be dropped because it found no free half, because its length
+differs from its header, or because ``cam_frame_valid`` rose before it
+ended. A dropped packet of any target stops the processing of lines, so a
+line never runs with a register or table that missed its update. From the
+end of the dropped packet every line is dropped at the writer, with its tag
+skipped, until a cam register packet writes 1 to ``RESUME``. Packets are still
+accepted in this state. To recover, resend the configuration and then
+``RESUME``; lines that start after the ``RESUME`` packet ends are processed
+with the new configuration. You will see the state as lines missing from the
+bins. A cam reset leaves this state, and a packet cut by a cam reset does not
+enter it, so resend such a packet after the reset.
 
 Bins
 ----
@@ -104,6 +121,8 @@ register        target  address       bits    default   function
 ==============  ======  ============  ======  ========  =================================================
 BG_STEP         cam     0             [7:0]   4         background step in sixteenths of a pixel
 CONTROL         cam     1             [0]     0         RESEED: write 1 to seed the background again
+                                      [1]     0         RESUME: write 1 to process lines again after a
+                                                        dropped packet
 X0_LO, X0_HI    core    0, 1          [23:0]  0         initial position ``x(0)``, 48 bits, 36 fraction bits
 D1_LO, D1_HI    core    2, 3          [23:0]  2**36     first difference (default 1.0)
 D2_LO, D2_HI    core    4, 5          [23:0]  0         second difference
@@ -112,17 +131,27 @@ ZERO_BINS       core    8             [8:0]   8         bins ``k`` below this ar
 MEAN_ENABLE     core    9             [0]     1         subtract the line mean at the gather
 ==============  ======  ============  ======  ========  =================================================
 
-``RESEED`` is a command: it reads as no state, and the background seeds from
-the next full line. PHASE and DISP keep their contents through either reset
+``RESEED`` and ``RESUME`` are commands. They hold no state: the background
+seeds from the next full line, and lines are processed again from the next
+line. PHASE and DISP keep their contents through either reset
 and hold unknown values after power-up, so they must be loaded before the
 first line.
 
 Resets
 ------
 
-``cam_rst_n`` and ``core_rst_n`` are asserted asynchronously and released
-through a two-stage synchronizer in their own domain. In ``test_mode`` the
-synchronizers are bypassed.
+``cam_rst_n`` and ``core_rst_n`` are sampled by a three-stage synchronizer in
+their own domain, on assertion as well as on release, so the clocks must run
+during a reset, and a reset must be held for at least four cycles of its
+clock. A domain's SRAM ports are disabled on the second edge that samples
+its reset input low, and its logic enters reset on the third. The logic
+leaves reset on the third edge that samples the input high, and the SRAM
+ports are enabled one edge earlier, while the logic is still held in reset.
+Every address, data and enable pin of a memory therefore changes at a reset
+only while its port is disabled, so a reset never disturbs a stored word.
+PHASE, DISP and a bank half taken by the reader keep their contents. The cam domain's ports are bank port A and BG, the core
+domain's bank port B, PHASE, DISP and the FFT delays. In ``test_mode`` the
+synchronizers are bypassed and the reset inputs act at once.
 
 While the cam domain is in reset the camera inputs are ignored. After its
 release, packets are accepted from the first rise of ``cam_line_valid`` while
@@ -131,7 +160,8 @@ release, packets are accepted from the first rise of ``cam_line_valid`` while
 
 A cam reset alone:
 
-* drops the line or packet being written and restores the cam registers;
+* drops the line or packet being written, restores the cam registers and
+  leaves the dropped-packet state;
 * clears both ``full`` flags and the sequence, and starts seeding the background;
 * waits, before reusing a half, until the reader's ``taken`` flag is seen
   low, because the cam-side synchronizers of ``taken`` reset to one.

@@ -38,12 +38,12 @@ fraction bits. For each pixel ``p`` (12 bits) of a line:
   bg``, otherwise unchanged, clamped to ``0 .. 65535``.
 
 While the background is seeding (after a cam reset or a ``RESEED`` command)
-each pixel writes ``bg = 16*p`` and gives ``s = 0``. Seeding ends when a line
-with exactly 1,024 pixels has been written. The background is updated for
-every pixel pair that arrives while both ``cam_line_valid`` and
-``cam_frame_valid`` are high and ``q < 512``, whether or not the line is
-later dropped. It holds in blanking. A seeding line is still processed, so its bins all
-come out as zero.
+each pixel writes ``bg = 16*p`` and gives ``s = 0``. Seeding ends with the
+first line of exactly 1,024 pixels, even if the writer then drops it. The
+background is updated for every pixel pair that arrives while both
+``cam_line_valid`` and ``cam_frame_valid`` are high and ``q < 512``, whether
+or not the line is later dropped. It holds in blanking. A seeding line is
+still processed, so its bins all come out as zero.
 
 The line sum is the 26-bit signed sum of the 1,024 samples ``s``, which can't
 overflow. The line
@@ -157,7 +157,7 @@ unit            clock  function
 ==============  =====  =========================================================================
 cam_ingest      cam    input registers, burst framing, pixel pair count, cam registers
 bg_median       cam    background read, sign step, write-back three cycles later, sample ``s``
-line_writer     cam    half allocation, bank writes, line sum, descriptors, drops
+line_writer     cam    half allocation, bank writes, line sum, descriptors, drops, the dropped-packet state
 line_reader     core   half handshake, line and packet sequencing, bank read port mux
 core_config     core   core registers and table writes from packets
 kremap          core   forward-difference position, window base and phase
@@ -193,6 +193,25 @@ full half, and the older by sequence when both are full. A line or packet
 that finds no free half at its first word is dropped whole, and its tag is
 skipped. The descriptor is held from ``full`` rising until ``taken`` is seen,
 so it crosses as qualified data.
+
+``cam_ingest`` reports every dropped packet, of any target, as it ends: a
+length that differs from its header, more than 512 words, or a rise of
+``cam_frame_valid``. ``line_writer`` sets its dropped-packet flag on such a
+report and on a packet that finds no free half, and clears it when a cam
+register packet with ``RESUME`` ends. While the flag is set, a line is
+dropped at its first word as if no half were free. The flag resets to clear.
+
+The spacing rule of :doc:`interface` allows for the half handoff as follows.
+A line's half is released after 519 cam cycles to its last write and
+``full``, the synchronizer, the 1,024 slots of the read and the return of
+``taken``. It is needed again two starts after the line. With ``bin_ready``
+high, the testbench measures the half free 57 cam cycles before it is needed
+at 544 cam cycles and 8.333 ns, and 35 at 523 cam cycles and 8.0 ns. The
+FIFO absorbs about 24 cycles of a stall before ``advance`` falls, and a
+stall delays the release by the rest. The longest single stall that still
+keeps a packet at the minimum spacing measured 135 core cycles at 120 MHz
+and 97 at 125 MHz, so the interface's allowance of 64 leaves a margin at
+both grades.
 
 A packet is applied only after the previous line has left the dispersion
 stage (``kremap``, ``interpolator`` and ``dispersion`` all idle), which keeps
@@ -311,9 +330,18 @@ the netlist sees no path between the clocks: their safety rests on the
 handshake, which the unit and top-level testbenches exercise with each reset
 alone and with both halves full.
 
-Each domain has its own reset, asserted asynchronously and released through
-a reset synchronizer. In ``test_mode`` the synchronizers are bypassed so that
-the tester controls the resets during scan capture.
+Each domain has its own reset input, sampled by a three-stage synchronizer
+(``reset_sync``) on assertion and on release. The second stage is the
+domain's memory access enable, which every SRAM wrapper of the domain ANDs
+into its port's enables, and the third stage is the reset of the domain's
+logic. At an assertion the ports are therefore disabled one cycle before the
+flops behind their address, data and enable pins are cleared, and the
+clearing happens in a timed cycle after a clock edge rather than at the
+input's edge. A reset asserted directly on those flops could change the
+pins inside the macro's setup and hold window and disturb a stored word,
+which recovery and removal checks do not cover because they time only the
+release. In ``test_mode`` the synchronizers are bypassed so that the tester
+controls the resets during scan capture, and the ports stay enabled.
 
 Scan
 ----
