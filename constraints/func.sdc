@@ -60,8 +60,12 @@ set_input_delay {*}$at_core -min 0.0 $core_scan_in
 set_output_delay {*}$at_core -max [expr {0.50 * $core_period}] $core_scan_out
 set_output_delay {*}$at_core -min 0.0 $core_scan_out
 
-# The resets are asynchronous and reach only their two-stage synchronizers, so
-# they get a bound in place of a budget and no hold check.
+# The resets are asynchronous and reach only the first stage of their
+# three-stage synchronizers, so they get a bound in place of a budget and no
+# hold check. The zero input delay on each domain's clock only gives the
+# bound a start point.
+set_input_delay {*}$at_cam 0.0 [get_ports cam_rst_n]
+set_input_delay {*}$at_core 0.0 [get_ports core_rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {cam_rst_n core_rst_n}]
 set_false_path -hold -from [get_ports {cam_rst_n core_rst_n}]
 

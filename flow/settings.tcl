@@ -80,7 +80,7 @@ set south_pins {core_rst_n scan_en test_mode scan_in* scan_out*}
 # routing
 set signal_layers Metal1-Metal5
 set clock_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+set layer_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -23,14 +23,17 @@ module ascan #(
 
   localparam int INFO_W = 42;
 
-  // reset synchronizers
+  // reset synchronizers and memory access enables
   logic cam_rst_sync_n;
+  logic cam_mem_access;
   logic core_rst_sync_n;
+  logic core_mem_access;
 
   reset_sync u_cam_reset (
     .clk       (cam_clk),
     .rst_n_in  (cam_rst_n),
     .test_mode (test_mode),
+    .access_en (cam_mem_access),
     .rst_n_out (cam_rst_sync_n)
   );
 
@@ -38,6 +41,7 @@ module ascan #(
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
+    .access_en (core_mem_access),
     .rst_n_out (core_rst_sync_n)
   );
 
@@ -52,6 +56,8 @@ module ascan #(
   logic [15:0] ingest_tag;
   logic [7:0]  bg_step;
   logic        reseed;
+  logic        resume;
+  logic        packet_dropped;
 
   cam_ingest u_cam_ingest (
     .clk             (cam_clk),
@@ -68,7 +74,9 @@ module ascan #(
     .out_ok          (ingest_ok),
     .out_tag         (ingest_tag),
     .bg_step         (bg_step),
-    .reseed          (reseed)
+    .reseed          (reseed),
+    .resume          (resume),
+    .packet_dropped  (packet_dropped)
   );
 
   // background
@@ -84,6 +92,7 @@ module ascan #(
   bg_median u_bg_median (
     .clk        (cam_clk),
     .rst_n      (cam_rst_sync_n),
+    .mem_access (cam_mem_access),
     .bg_step    (bg_step),
     .reseed     (reseed),
     .in_valid   (ingest_valid),
@@ -126,6 +135,8 @@ module ascan #(
     .in_end          (sample_end),
     .in_ok           (sample_ok),
     .in_tag          (sample_tag),
+    .packet_dropped  (packet_dropped),
+    .resume          (resume),
     .bank_write_en   (bank_write_en),
     .bank_write_addr (bank_write_addr),
     .bank_write_data (bank_write_data),
@@ -144,14 +155,16 @@ module ascan #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_2p_256x32 u_bank (
-      .write_clk  (cam_clk),
-      .write_en   (bank_write_en[bank]),
-      .write_addr (bank_write_addr),
-      .write_data (bank_write_data),
-      .read_clk   (core_clk),
-      .read_en    (bank_read_en[bank]),
-      .read_addr  (bank_read_addr[bank]),
-      .read_data  (bank_read_data[bank])
+      .write_clk    (cam_clk),
+      .write_access (cam_mem_access),
+      .write_en     (bank_write_en[bank]),
+      .write_addr   (bank_write_addr),
+      .write_data   (bank_write_data),
+      .read_clk     (core_clk),
+      .read_access  (core_mem_access),
+      .read_en      (bank_read_en[bank]),
+      .read_addr    (bank_read_addr[bank]),
+      .read_data    (bank_read_data[bank])
     );
   end
 
@@ -281,6 +294,7 @@ module ascan #(
   ) u_interpolator (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .mem_access       (core_mem_access),
     .advance          (advance[2]),
     .scan_en          (scan_en),
     .in_valid         (position_valid),
@@ -315,6 +329,7 @@ module ascan #(
   dispersion u_dispersion (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .mem_access       (core_mem_access),
     .advance          (advance[3]),
     .scan_en          (scan_en),
     .in_valid         (interp_valid),
@@ -344,23 +359,24 @@ module ascan #(
   logic [13:0]       spectrum_im;
 
   fft u_fft (
-    .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .advance   (advance[6:4]),
-    .scan_en   (scan_en),
-    .in_valid  (complex_valid),
-    .in_first  (complex_first),
-    .in_last   (complex_last),
-    .in_info   (complex_info),
-    .in_re     (complex_re),
-    .in_im     (complex_im),
-    .out_valid (spectrum_valid),
-    .out_first (spectrum_first),
-    .out_last  (spectrum_last),
-    .out_index (spectrum_index),
-    .out_info  (spectrum_info),
-    .out_re    (spectrum_re),
-    .out_im    (spectrum_im)
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .mem_access (core_mem_access),
+    .advance    (advance[6:4]),
+    .scan_en    (scan_en),
+    .in_valid   (complex_valid),
+    .in_first   (complex_first),
+    .in_last    (complex_last),
+    .in_info    (complex_info),
+    .in_re      (complex_re),
+    .in_im      (complex_im),
+    .out_valid  (spectrum_valid),
+    .out_first  (spectrum_first),
+    .out_last   (spectrum_last),
+    .out_index  (spectrum_index),
+    .out_info   (spectrum_info),
+    .out_re     (spectrum_re),
+    .out_im     (spectrum_im)
   );
 
   // log magnitude of the positive bins

@@ -3,6 +3,7 @@
 module bg_median (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_access,
   input  logic [7:0]  bg_step,
   input  logic        reseed,
   input  logic        in_valid,
@@ -46,14 +47,16 @@ module bg_median (
   assign bg_read_en = in_valid && !in_packet;
 
   sram_2p_512x32 u_bg (
-    .write_clk  (clk),
-    .write_en   (bg_write_en),
-    .write_addr (bg_write_addr),
-    .write_data (bg_write_data),
-    .read_clk   (clk),
-    .read_en    (bg_read_en),
-    .read_addr  (in_index[8:0]),
-    .read_data  (bg_read_data)
+    .write_clk    (clk),
+    .write_access (mem_access),
+    .write_en     (bg_write_en),
+    .write_addr   (bg_write_addr),
+    .write_data   (bg_write_data),
+    .read_clk     (clk),
+    .read_access  (mem_access),
+    .read_en      (bg_read_en),
+    .read_addr    (in_index[8:0]),
+    .read_data    (bg_read_data)
   );
 
   // stage 1 and 2 control

@@ -15,7 +15,9 @@ module cam_ingest (
   output logic        out_ok,
   output logic [15:0] out_tag,
   output logic [7:0]  bg_step,
-  output logic        reseed
+  output logic        reseed,
+  output logic        resume,
+  output logic        packet_dropped
 );
 
   // input registers
@@ -180,6 +182,7 @@ module cam_ingest (
   logic       step_staged;
   logic [7:0] step_value;
   logic       reseed_staged;
+  logic       resume_staged;
   logic [8:0] packet_address;
 
   assign register_address = {1'b0, packet_address} + burst_count - 10'd1;
@@ -191,11 +194,13 @@ module cam_ingest (
       step_staged    <= 1'b0;
       step_value     <= '0;
       reseed_staged  <= 1'b0;
+      resume_staged  <= 1'b0;
     end else begin
       if (start_packet) begin
         packet_address <= pixel_in[17:9];
         step_staged    <= 1'b0;
         reseed_staged  <= 1'b0;
+        resume_staged  <= 1'b0;
       end else if (stage_write) begin
         if (register_address == 10'd0) begin
           step_staged <= 1'b1;
@@ -203,6 +208,7 @@ module cam_ingest (
         end
         if (register_address == 10'd1) begin
           reseed_staged <= pixel_in[0];
+          resume_staged <= pixel_in[1];
         end
       end
     end
@@ -217,11 +223,22 @@ module cam_ingest (
     if (!rst_n) begin
       bg_step <= 8'd4;
       reseed  <= 1'b0;
+      resume  <= 1'b0;
     end else begin
       reseed <= apply && reseed_staged;
+      resume <= apply && resume_staged;
       if (apply && step_staged) begin
         bg_step <= step_value;
       end
+    end
+  end
+
+  // report a packet of any target dropped at its end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_dropped <= 1'b0;
+    end else begin
+      packet_dropped <= burst_end && burst_packet && !burst_ok;
     end
   end
 

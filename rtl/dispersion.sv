@@ -3,6 +3,7 @@
 module dispersion (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_access,
   input  logic        advance,
   input  logic        scan_en,
   input  logic        in_valid,
@@ -109,6 +110,7 @@ module dispersion (
 
   sram_1p_512x64 u_disp (
     .clk        (clk),
+    .access     (mem_access),
     .enable     (disp_enable),
     .write      (disp_write_en),
     .addr       (disp_addr),

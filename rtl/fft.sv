@@ -3,6 +3,7 @@
 module fft (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_access,
   input  logic [2:0]  advance,
   input  logic        scan_en,
   input  logic        in_valid,
@@ -174,14 +175,16 @@ module fft (
   );
 
   sram_2p_512x32 u_d512 (
-    .write_clk  (clk),
-    .write_en   (d512_write_en),
-    .write_addr (d512_write_addr),
-    .write_data (d512_write_data),
-    .read_clk   (clk),
-    .read_en    (d512_read_en),
-    .read_addr  (d512_read_addr),
-    .read_data  (d512_read_data)
+    .write_clk    (clk),
+    .write_access (mem_access),
+    .write_en     (d512_write_en),
+    .write_addr   (d512_write_addr),
+    .write_data   (d512_write_data),
+    .read_clk     (clk),
+    .read_access  (mem_access),
+    .read_en      (d512_read_en),
+    .read_addr    (d512_read_addr),
+    .read_data    (d512_read_data)
   );
 
   logic        d256_write_en;
@@ -210,14 +213,16 @@ module fft (
   );
 
   sram_2p_256x32 u_d256 (
-    .write_clk  (clk),
-    .write_en   (d256_write_en),
-    .write_addr (d256_write_addr),
-    .write_data (d256_write_data),
-    .read_clk   (clk),
-    .read_en    (d256_read_en),
-    .read_addr  (d256_read_addr),
-    .read_data  (d256_read_data)
+    .write_clk    (clk),
+    .write_access (mem_access),
+    .write_en     (d256_write_en),
+    .write_addr   (d256_write_addr),
+    .write_data   (d256_write_data),
+    .read_clk     (clk),
+    .read_access  (mem_access),
+    .read_en      (d256_read_en),
+    .read_addr    (d256_read_addr),
+    .read_data    (d256_read_data)
   );
 
   logic        d128_write_en;
@@ -253,14 +258,16 @@ module fft (
   assign d128_read_addr = {1'b0, d128_read_word};
 
   sram_2p_256x32 u_d128 (
-    .write_clk  (clk),
-    .write_en   (d128_write_en),
-    .write_addr (d128_write_addr),
-    .write_data (d128_write_data),
-    .read_clk   (clk),
-    .read_en    (d128_read_en),
-    .read_addr  (d128_read_addr),
-    .read_data  (d128_read_data)
+    .write_clk    (clk),
+    .write_access (mem_access),
+    .write_en     (d128_write_en),
+    .write_addr   (d128_write_addr),
+    .write_data   (d128_write_data),
+    .read_clk     (clk),
+    .read_access  (mem_access),
+    .read_en      (d128_read_en),
+    .read_addr    (d128_read_addr),
+    .read_data    (d128_read_data)
   );
 
   // queue the line information from input to output

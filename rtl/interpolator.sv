@@ -5,6 +5,7 @@ module interpolator #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            mem_access,
   input  logic            advance,
   input  logic            scan_en,
   input  logic            in_valid,
@@ -153,6 +154,7 @@ module interpolator #(
 
   sram_1p_64x64 u_phase (
     .clk        (clk),
+    .access     (mem_access),
     .enable     (phase_enable),
     .write      (phase_write_en),
     .addr       (phase_addr),

@@ -11,6 +11,8 @@ module line_writer (
   input  logic             in_end,
   input  logic             in_ok,
   input  logic [15:0]      in_tag,
+  input  logic             packet_dropped,
+  input  logic             resume,
   output logic [3:0]       bank_write_en,
   output logic [7:0]       bank_write_addr,
   output logic [31:0]      bank_write_data,
@@ -56,13 +58,30 @@ module line_writer (
   assign any_free  = |free;
   assign pick_half = !free[0];
 
+  // After a dropped packet, lines are dropped until RESUME, so no line runs
+  // with a register or table that missed its update.
+  logic packet_lost;
+  logic lines_blocked;
   logic start;
+  logic start_ok;
   logic word;
   logic burst_half;
 
-  assign start      = in_valid && in_first;
-  assign word       = in_valid && (start ? any_free : writing);
-  assign burst_half = start ? pick_half : write_half;
+  assign lines_blocked = packet_lost || packet_dropped;
+  assign start         = in_valid && in_first;
+  assign start_ok      = any_free && (in_packet || !lines_blocked);
+  assign word          = in_valid && (start ? start_ok : writing);
+  assign burst_half    = start ? pick_half : write_half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_lost <= 1'b0;
+    end else if (packet_dropped || (start && in_packet && !any_free)) begin
+      packet_lost <= 1'b1;
+    end else if (resume) begin
+      packet_lost <= 1'b0;
+    end
+  end
 
   // burst state and line sum
   logic        write_packet;
@@ -77,7 +96,7 @@ module line_writer (
       writing    <= 1'b0;
       write_half <= 1'b0;
     end else if (start) begin
-      writing    <= any_free;
+      writing    <= start_ok;
       write_half <= pick_half;
     end else if (in_end) begin
       writing <= 1'b0;

@@ -2,6 +2,7 @@
 
 module sram_1p_64x64 (
   input  logic        clk,
+  input  logic        access,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  addr,
@@ -9,12 +10,17 @@ module sram_1p_64x64 (
   output logic [63:0] read_data
 );
 
+  // gate the port with the domain's access enable
+  logic port_on;
+
+  assign port_on = enable & access;
+
   // BIST inputs are tied off and the delay select held at 1, as the datasheet asks
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
-    .A_WEN       (enable & write),
-    .A_REN       (enable & ~write),
+    .A_MEN       (port_on),
+    .A_WEN       (port_on & write),
+    .A_REN       (port_on & ~write),
     .A_ADDR      (addr),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),

@@ -2,20 +2,29 @@
 
 module sram_2p_256x32 (
   input  logic        write_clk,
+  input  logic        write_access,
   input  logic        write_en,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
   input  logic        read_clk,
+  input  logic        read_access,
   input  logic        read_en,
   input  logic [7:0]  read_addr,
   output logic [31:0] read_data
 );
 
+  // gate each port with its domain's access enable
+  logic write_on;
+  logic read_on;
+
+  assign write_on = write_en & write_access;
+  assign read_on  = read_en & read_access;
+
   // BIST inputs are tied off and the delay selects held at 1, as the datasheet asks
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (write_clk),
-    .A_MEN       (write_en),
-    .A_WEN       (write_en),
+    .A_MEN       (write_on),
+    .A_WEN       (write_on),
     .A_REN       (1'b0),
     .A_ADDR      (write_addr),
     .A_DIN       (write_data),
@@ -31,9 +40,9 @@ module sram_2p_256x32 (
     .A_BIST_DIN  ('0),
     .A_BIST_BM   ('0),
     .B_CLK       (read_clk),
-    .B_MEN       (read_en),
+    .B_MEN       (read_on),
     .B_WEN       (1'b0),
-    .B_REN       (read_en),
+    .B_REN       (read_on),
     .B_ADDR      (read_addr),
     .B_DIN       ('0),
     .B_DLY       (1'b1),

@@ -31,6 +31,7 @@ module tb_dispersion;
   dispersion dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .mem_access       (1'b1),
     .advance          (advance),
     .scan_en          (1'b0),
     .in_valid         (in_valid),

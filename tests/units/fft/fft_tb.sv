@@ -24,23 +24,24 @@ module fft_tb;
   logic [13:0] out_im;
 
   fft u_dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .advance   (advance),
-    .scan_en   (1'b0),
-    .in_valid  (in_valid),
-    .in_first  (in_first),
-    .in_last   (in_last),
-    .in_info   (in_info),
-    .in_re     (in_re),
-    .in_im     (in_im),
-    .out_valid (out_valid),
-    .out_first (out_first),
-    .out_last  (out_last),
-    .out_index (out_index),
-    .out_info  (out_info),
-    .out_re    (out_re),
-    .out_im    (out_im)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .mem_access (1'b1),
+    .advance    (advance),
+    .scan_en    (1'b0),
+    .in_valid   (in_valid),
+    .in_first   (in_first),
+    .in_last    (in_last),
+    .in_info    (in_info),
+    .in_re      (in_re),
+    .in_im      (in_im),
+    .out_valid  (out_valid),
+    .out_first  (out_first),
+    .out_last   (out_last),
+    .out_index  (out_index),
+    .out_info   (out_info),
+    .out_re     (out_re),
+    .out_im     (out_im)
   );
 
   always #4 clk = ~clk;
