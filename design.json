@@ -62,20 +62,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 9,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=packets",
       "+test=registers",
       "+test=core_reset",
       "+test=cam_reset",
-      "+test=stall_brief",
+      "+test=stalls",
       "+test=stall_long",
-      "+test=stall_toggle",
       "+test=lengths",
       "+test=gaps",
       "+test=mixed",
-      "+test=reset_release"
+      "+test=reset_release",
+      "+test=grade125"
     ],
     "timescale": "1ns/1ps"
   },

@@ -390,8 +390,10 @@ class AscanModel:
         self.core_reset()
 
     def cam_reset(self):
+        # A packet cut by the reset never reaches packet() or packet_dropped().
         self.cam = dict(CAM_DEFAULTS)
         self.seeding = True
+        self.halted = False
         self.tag = 0
 
     def core_reset(self):
@@ -399,6 +401,10 @@ class AscanModel:
 
     def frame_start(self):
         self.tag = 0
+
+    def packet_dropped(self):
+        # a packet cut by a rise of cam_frame_valid, or one that found no free half
+        self.halted = True
 
     def packet(self, words):
         if not words:
@@ -408,6 +414,7 @@ class AscanModel:
         address = (words[0] >> 9) & 511
         length = words[0] & 511
         if len(words) != length + 1:
+            self.packet_dropped()
             return False
         data = words[1:]
 
@@ -422,6 +429,8 @@ class AscanModel:
                 if name == 'CONTROL':
                     if value & 1:
                         self.seeding = True
+                    if value & 2:
+                        self.halted = False
                     continue
                 bank[name] = value & ((1 << bits) - 1)
             return True
@@ -451,6 +460,10 @@ class AscanModel:
         if len(pairs) != PAIRS:
             return None
         self.seeding = False
+
+        # The writer drops the line, but the background has taken its pixels and seeding ends.
+        if self.halted:
+            return None
 
         if None in self.phase_table or None in self.disp_table:
             raise RuntimeError('PHASE and DISP must be loaded before the first line')

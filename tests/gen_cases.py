@@ -16,13 +16,24 @@ CASES = os.path.join(ROOT, 'tests', 'cases')
 COMMAND = 'python3 tests/gen_cases.py'
 
 PAIRS = 512
-LINE_PERIOD = 544
 LIBRARY_LINES = 128
+
+# Starts are at least 1,088 core periods apart. The bench derives the full-rate spacing from its
+# core period, and the generator counts with the grade of each run.
+START_CORE_PERIODS = 1088
+CAM_PERIOD_PS = 16666
+CORE_PERIOD_PS = 8333
+GRADE125_PERIOD_PS = 8000
+
+
+def full_rate(core_period_ps):
+    return -(-START_CORE_PERIODS * core_period_ps // CAM_PERIOD_PS)
+
 
 # memory depths of tb/ascan_tb.sv
 STIM_DEPTH = 16384
 ENTRY_DEPTH = 256
-SLOT_DEPTH = 128
+SLOT_DEPTH = 256
 
 # stimulus operations, decoded by the bench
 OP_END = 0
@@ -34,6 +45,10 @@ OP_CAM_RESET = 5
 OP_CORE_RESET = 6
 OP_READY = 7
 OP_DROPS = 8
+OP_START = 9
+
+# start option: the spacing is the full rate plus a signed offset
+START_FULL_RATE = 1 << 23
 
 # word option: cam_frame_valid rises with the word
 WORD_FRAME_HIGH = 3
@@ -56,10 +71,21 @@ READY_ALTERNATE = 3
 READY_SPARSE = 4
 READY_TAIL = 5
 
+# bin_ready option: core cycles to wait before the mode starts, in bits [23:8]
+READY_DELAY_SHIFT = 8
+
 # reset options
 KEEP_LEVELS = 1 << 31
 BYPASS = 1 << 31
 TIMED_START = 1 << 30
+
+# bin_ready stalls behind the last lines of a frame, in core cycles from the last line's start
+TAIL_STALL_DELAY = 400
+TAIL_STALL_KEPT = 64
+TAIL_STALL_DROPPED = 300
+
+# Resets pass a three-stage synchronizer in functional mode, so hold each for four cycles or more.
+MIN_RESET_CYCLES = 4
 
 NO_SLOT = 0xffff
 NO_TAG = 0xffff
@@ -183,7 +209,7 @@ class Config:
 
 
 class Run:
-    def __init__(self, name, library, seed):
+    def __init__(self, name, library, seed, core_period_ps=CORE_PERIOD_PS):
         self.name = name
         self.library = library
         self.rng = random.Random(seed)
@@ -192,7 +218,8 @@ class Run:
         self.entries = []
         self.slots = []
         self.cycle = 0
-        self.burst_start = -LINE_PERIOD
+        self.spacing = full_rate(core_period_ps)
+        self.burst_start = -self.spacing
         self.frame = False
         self.tag = 0
         self.next_spectrum = seed * 17 % LIBRARY_LINES
@@ -210,8 +237,14 @@ class Run:
         if cycles > 0:
             self.emit(OP_IDLE, b=cycles, cycles=cycles)
 
-    def wait_start(self, period=LINE_PERIOD):
-        self.idle(self.burst_start + period - self.cycle)
+    def wait_start(self, period=None, offset=0):
+        # A spacing of None is the full rate, which the bench takes from its own core period.
+        elapsed = self.cycle - self.burst_start
+        if period is None:
+            self.emit(OP_START, a=START_FULL_RATE | (offset & 0x7fffff), b=elapsed,
+                      cycles=max(0, self.spacing + offset - elapsed))
+        else:
+            self.idle(period - elapsed)
         self.burst_start = self.cycle
 
     def set_frame(self, level):
@@ -220,19 +253,21 @@ class Run:
         if level:
             self.tag = 0
 
-    def ready(self, mode, core_cycles):
-        self.emit(OP_READY, a=mode, b=core_cycles)
+    def ready(self, mode, core_cycles, delay=0):
+        self.emit(OP_READY, a=mode | delay << READY_DELAY_SHIFT, b=core_cycles)
         if mode != READY_HIGH:
-            self.ready_low.append((self.cycle, self.cycle + core_cycles // 2))
+            start = self.cycle + delay // 2
+            self.ready_low.append((start, start + core_cycles // 2))
 
     def add_slot(self, values):
         self.slots.append(values)
         return len(self.slots) - 1
 
     # packets
-    def packet(self, words, frame_rise_at=None, period=LINE_PERIOD):
+    def packet(self, words, frame_rise_at=None, period=None, offset=0, dropped=False):
+        # dropped: the packet finds no free half, which the case forces by its timing
         assert not self.frame
-        self.wait_start(period)
+        self.wait_start(period, offset)
         for index, word in enumerate(words):
             option = WORD_FRAME_HIGH if index == frame_rise_at else 0
             self.emit(OP_WORD, a=word, b=option, cycles=1)
@@ -240,10 +275,17 @@ class Run:
         if frame_rise_at is not None:
             self.frame = True
             self.tag = 0
+            self.model.packet_dropped()
+        elif dropped:
+            self.model.packet_dropped()
         else:
             self.model.packet(words)
 
-    def configure(self, config, tables=True, period=LINE_PERIOD):
+    def resume(self):
+        self.packet(model.register_packets(model.TARGET_CAM, 1, [2])[0])
+        assert not self.model.halted
+
+    def configure(self, config, tables=True, period=None):
         self.packet(model.register_packets(model.TARGET_CAM, 0, [config.bg_step])[0], period=period)
         words = core_words(config.cubic, config.zero_bins, config.mean_enable)
         self.packet(model.register_packets(model.TARGET_CORE, 0, words)[0])
@@ -268,12 +310,13 @@ class Run:
         self.next_spectrum = (index + 1) % LIBRARY_LINES
         return index
 
-    def line(self, count=PAIRS, flags=0, cut=None, hold=False, period=LINE_PERIOD, spectrum=None, frame_rise=False):
+    def line(self, count=PAIRS, flags=0, cut=None, hold=False, period=None, spectrum=None, frame_rise=False,
+             offset=0):
         assert self.frame != frame_rise
         if frame_rise:
             self.frame = True
             self.tag = 0
-        self.wait_start(period)
+        self.wait_start(period, offset)
         index = self.spectrum() if spectrum is None else spectrum
         words = [self.library[index][q % PAIRS] for q in range(count)]
         counted = words[:cut] if cut is not None else words
@@ -300,7 +343,7 @@ class Run:
         self.entries.append(entry)
         return entry
 
-    def lines(self, count, flags=0, period=LINE_PERIOD):
+    def lines(self, count, flags=0, period=None):
         return [self.line(flags=flags, period=period) for _ in range(count)]
 
     def ignored_line(self, count=PAIRS):
@@ -314,6 +357,7 @@ class Run:
 
     # resets
     def core_reset(self, core_cycles=24, window=3, bypass=False, timed=False):
+        assert bypass or core_cycles >= MIN_RESET_CYCLES
         # The lines still in the core pipeline are lost, or read after the reset with default registers.
         for entry, snapshot, counted in self.history[-window:] if window else []:
             snapshot.core_reset()
@@ -325,10 +369,11 @@ class Run:
         self.model.core_reset()
 
     def cam_reset(self, cam_cycles=6, keep_levels=False):
+        assert cam_cycles >= MIN_RESET_CYCLES
         self.emit(OP_CAM_RESET, b=cam_cycles | (KEEP_LEVELS if keep_levels else 0), cycles=cam_cycles + 1)
         self.model.cam_reset()
         self.history = []
-        self.burst_start = -LINE_PERIOD
+        self.burst_start = -self.spacing
         if keep_levels:
             self.tag = 0
         else:
@@ -343,7 +388,7 @@ class Run:
         # lines may be dropped from shortly before a bin_ready stall until the core has caught up
         for start, end in self.ready_low if windows is None else windows:
             for entry in self.entries:
-                if start - before * LINE_PERIOD <= entry['start'] <= end + after * LINE_PERIOD:
+                if start - before * self.spacing <= entry['start'] <= end + after * self.spacing:
                     entry['flags'] |= MAY_DROP
 
     def end(self):
@@ -352,23 +397,24 @@ class Run:
         self.emit(OP_END)
 
     # files
-    def write(self):
+    def write(self, folder=CASES):
         assert len(self.ops) <= STIM_DEPTH, (self.name, len(self.ops))
-        assert len(self.entries) < ENTRY_DEPTH
-        assert len(self.slots) <= SLOT_DEPTH
+        assert len(self.entries) < ENTRY_DEPTH, (self.name, len(self.entries))
+        assert len(self.slots) <= SLOT_DEPTH, (self.name, len(self.slots))
+        assert not self.model.halted, self.name
         note = f'// Generated by {COMMAND}; do not edit.\n'
-        with open(os.path.join(CASES, f'{self.name}_stim.hex'), 'w') as file:
+        with open(os.path.join(folder, f'{self.name}_stim.hex'), 'w') as file:
             file.write(note)
             file.write(f'// {len(self.ops)} operations, {self.cycle} cam cycles\n')
             file.writelines(f'{op:016x}\n' for op in self.ops)
-        with open(os.path.join(CASES, f'{self.name}_lines.hex'), 'w') as file:
+        with open(os.path.join(folder, f'{self.name}_lines.hex'), 'w') as file:
             file.write(note)
             file.write('// flags, tag, slot, alternative slot\n')
             for entry in self.entries:
                 word = entry['flags'] << 56 | entry['tag'] << 32 | entry['slot'] << 16 | entry['alt']
                 file.write(f'{word:016x}\n')
             file.write(f'{END_ENTRY:016x}\n')
-        with open(os.path.join(CASES, f'{self.name}_bins.hex'), 'w') as file:
+        with open(os.path.join(folder, f'{self.name}_bins.hex'), 'w') as file:
             file.write(note)
             file.write('// 512 values a slot, in output order\n')
             for values in self.slots:
@@ -394,19 +440,81 @@ def workload(run):
         run.frame_end()
 
 
+def recover(run, config, tables=()):
+    # resend the configuration, then RESUME
+    run.configure(config, tables=False)
+    for words in tables:
+        run.packet(words)
+    run.resume()
+
+
+def dropped_packet(run, words, config, tables=(), frame_rise_at=None):
+    # A dropped packet stops every line until the configuration is resent and RESUME follows.
+    run.packet(words, frame_rise_at=frame_rise_at)
+    assert run.model.halted
+    if frame_rise_at is None:
+        run.frame_start()
+    else:
+        run.idle(8)
+    for entry in run.lines(2):
+        assert entry['flags'] & MUST_DROP
+    run.frame_end()
+    recover(run, config, tables)
+    run.frame_start()
+    run.lines(2)
+    run.frame_end()
+
+
+def disp_quarter(dispersion, quarter=0):
+    table = model.make_disp_table(*dispersion)
+    first = 128 * quarter
+    return model.table_packets(model.TARGET_DISP, table[first:first + 128], address=first)[0]
+
+
+def frame_tail(run, stall, kept, delay=None, offset=0, dispersion=(-3.5, 1.5)):
+    # The last two lines of a frame and a DISP packet, all at the full rate. The stall starts after
+    # the last line's first pair, while the line before it is read, so that line's half, which the
+    # packet needs, is released late.
+    delay = TAIL_STALL_DELAY if delay is None else delay
+    run.frame_start()
+    run.lines(3)
+    run.wait_start()
+    run.ready(READY_LOW, stall, delay=delay)
+    run.line(period=0)
+    run.frame_end()
+    words = disp_quarter(dispersion)
+    run.packet(words, offset=offset, dropped=not kept)
+
+    # the next frame shows whether the packet was applied
+    run.frame_start()
+    for entry in run.lines(3):
+        assert bool(entry['flags'] & MUST_DROP) != kept
+    run.frame_end()
+    if not kept:
+        run.packet(words)
+        run.resume()
+        run.frame_start()
+        run.lines(3)
+        run.frame_end()
+
+
 def packets(run):
     setup(run)
     run.lines(2)
     run.frame_end()
+    configs = [Config(zero_bins=20 + 7 * number, mean_enable=number % 2, bg_step=2 + number,
+                      cubic=(4.0 - number, 0.97 + 0.004 * number, 2.0e-5, 1.0e-9)) for number in range(6)]
 
     # length mismatches, both ways
-    run.packet([model.header(model.TARGET_CORE, 8, 2), 100, 0, 5])
-    run.packet([model.header(model.TARGET_CORE, 8, 3), 200, 0])
+    dropped_packet(run, [model.header(model.TARGET_CORE, 8, 2), 100, 0, 5], configs[0])
+    dropped_packet(run, [model.header(model.TARGET_CORE, 8, 3), 200, 0], configs[1])
 
     # overlong packets, whose word count matches the length field modulo 512
-    run.packet([model.header(model.TARGET_CORE, 0, 600 % 512)] + [0x5a5a5a] * 600)
-    run.packet([model.header(model.TARGET_DISP, 0, 513 % 512)] + [0x123456] * 513)
-    run.packet([model.header(model.TARGET_PHASE, 0, 704 % 512)] + [0x7fffff] * 704)
+    dropped_packet(run, [model.header(model.TARGET_CORE, 0, 600 % 512)] + [0x5a5a5a] * 600, configs[2])
+    dropped_packet(run, [model.header(model.TARGET_DISP, 0, 513 % 512)] + [0x123456] * 513, configs[3],
+                   tables=[disp_quarter((1.5, -0.5))])
+    dropped_packet(run, [model.header(model.TARGET_PHASE, 0, 704 % 512)] + [0x7fffff] * 704, configs[4],
+                   tables=model.table_packets(model.TARGET_PHASE, linear_phase_table(model.TAPS)))
 
     # empty packets and addresses beyond the maps
     run.packet([model.header(model.TARGET_CORE, 8, 0)])
@@ -429,10 +537,24 @@ def packets(run):
     run.frame_end()
 
     # a packet cut by the rise of cam_frame_valid is dropped
-    run.packet([model.header(model.TARGET_CORE, 8, 2), 40, 0], frame_rise_at=2)
-    run.idle(8)
+    dropped_packet(run, [model.header(model.TARGET_CORE, 8, 2), 40, 0], configs[5], frame_rise_at=2)
+
+    # a cam reset also leaves the dropped-packet state
+    run.packet([model.header(model.TARGET_CORE, 8, 2), 50, 1, 7])
+    run.frame_start()
+    run.lines(1)
+    run.frame_end()
+    run.cam_reset()
+    assert not run.model.halted
+    run.probe()
+    run.configure(configs[0], tables=False)
+    run.frame_start()
     run.lines(2)
     run.frame_end()
+
+    # a DISP packet behind the last lines of a frame, kept after a brief stall and dropped after a long one
+    frame_tail(run, TAIL_STALL_KEPT, kept=True)
+    frame_tail(run, TAIL_STALL_DROPPED, kept=False, dispersion=(2.5, -1.0))
     run.end()
 
 
@@ -455,6 +577,7 @@ def registers(run):
     run.frame_start()
     run.lines(2)
     run.frame_end()
+    one_register_packets(run)
 
     # new tables and positions
     changed = Config(cubic=(-3.5, 1.01, -1.5e-5, 2.0e-9), dispersion=(-2.0, 0.8), phase='linear',
@@ -492,6 +615,16 @@ def registers(run):
     run.end()
 
 
+def one_register_packets(run):
+    # One-register packets exactly at the full rate after a frame's last line. The line before each
+    # is still in the FFT when the packet is applied, so it shows whether the line kept its own count.
+    for address, value in ((8, 37), (9, 1), (8, 300), (9, 0)):
+        run.packet([model.header(model.TARGET_CORE, address, 1), value])
+        run.frame_start()
+        run.lines(2)
+        run.frame_end()
+
+
 def core_reset(run):
     config = Config(zero_bins=12, mean_enable=0)
     setup(run, config)
@@ -511,7 +644,7 @@ def core_reset(run):
     run.idle(100)
     run.ready(READY_LOW, 900)
     run.idle(200)
-    run.core_reset(core_cycles=3)
+    run.core_reset(core_cycles=MIN_RESET_CYCLES)
     run.frame_end()
     run.configure(config, tables=False)
     run.frame_start()
@@ -588,7 +721,7 @@ def cam_reset(run):
     run.ready(READY_LOW, 5000)
     run.lines(3)
     run.line(count=200, hold=True)
-    run.cam_reset(cam_cycles=3)
+    run.cam_reset(cam_cycles=MIN_RESET_CYCLES)
     run.probe()
     run.configure(config, tables=False)
     run.frame_start()
@@ -653,7 +786,7 @@ def reset_release(run):
     run.end()
 
 
-def stall_brief(run):
+def stalls(run):
     setup(run)
     for number, stall in enumerate((0, 40, 0, 80, 12, 0, 60, 1, 2, 0, 30, 0)):
         run.line(period=600)
@@ -663,6 +796,23 @@ def stall_brief(run):
 
     # gaps of a few cycles between lines at the FFT, each with the FIFO filling at a line's last bin
     tail_sweep(run, range(81, 89))
+    run.frame_end()
+
+    # bin_ready random (two thirds high), then alternating
+    run.frame_start()
+    run.ready(READY_RANDOM, 14 * 2 * run.spacing)
+    run.lines(12)
+    run.frame_end()
+    run.frame_start()
+    run.ready(READY_ALTERNATE, 8 * 2 * 720)
+    run.lines(6, period=720)
+    run.frame_end()
+
+    # bin_ready high one cycle in three, so the FIFO stays at its limit and lines run back to back
+    run.frame_start()
+    run.ready(READY_SPARSE, 2 * 12 * run.spacing)
+    run.lines(12)
+    run.mark_stall_drops(windows=run.ready_low[-1:])
     run.frame_end()
     run.end()
 
@@ -675,9 +825,9 @@ def tail_sweep(run, stalls):
             run.idle(3000)
             run.line()
             run.line()
-            run.idle(LINE_PERIOD - PAIRS - 1)
+            run.wait_start()
             run.ready(READY_LOW, stall)
-            run.line()
+            run.line(period=0)
             run.idle(300)
             run.ready(READY_TAIL, tail)
 
@@ -690,25 +840,6 @@ def stall_long(run):
     run.lines(18)
     run.mark_stall_drops(before=0)
     run.min_drops = 3
-    run.frame_end()
-    run.end()
-
-
-def stall_toggle(run):
-    setup(run)
-    run.ready(READY_RANDOM, 14 * 2 * LINE_PERIOD)
-    run.lines(12)
-    run.frame_end()
-    run.frame_start()
-    run.ready(READY_ALTERNATE, 8 * 2 * 720)
-    run.lines(6, period=720)
-    run.frame_end()
-
-    # bin_ready high one cycle in three, so the FIFO stays at its limit and lines run back to back
-    run.frame_start()
-    run.ready(READY_SPARSE, 2 * 12 * LINE_PERIOD)
-    run.lines(12)
-    run.mark_stall_drops(windows=run.ready_low[-1:])
     run.frame_end()
     run.end()
 
@@ -746,8 +877,11 @@ def gaps(run):
     run.line(period=6000)
     run.line(period=3000)
     run.lines(3)
-    for period in (545, 547, 560, 800, 1100, 1600, 2200, 544):
+    for offset in (1, 3, 16):
+        run.line(offset=offset)
+    for period in (800, 1100, 1600, 2200):
         run.line(period=period)
+    run.line()
     run.frame_end()
 
     # a packet at the minimum spacing on both sides
@@ -775,31 +909,60 @@ def mixed(run):
             run.frame_start()
         for _ in range(rng.randrange(3, 8)):
             # brief stalls only ahead of a late line, which leaves the core time to catch up
-            period = rng.choice((544, 544, 544, 551, 620, 900, 1700))
-            if period >= 620 and rng.random() < 0.5:
+            # None is the full rate, and 7 cycles above it is the only other offset
+            period = rng.choice((None, None, None, 7, 620, 900, 1700))
+            spacing = {'period': None, 'offset': period} if period == 7 else {'period': period}
+            if period and period >= 620 and rng.random() < 0.5:
                 run.ready(READY_LOW, rng.randrange(1, 60))
             if rng.random() < 0.12:
-                run.line(count=rng.choice((1, 64, 500, 511, 513, 520, 540)), period=period)
+                run.line(count=rng.choice((1, 64, 500, 511, 513, 520, 540)), **spacing)
             else:
-                run.line(period=period)
+                run.line(**spacing)
         run.frame_end()
     run.end()
 
 
+def grade125(run):
+    # back to back at 523 cam cycles, which leaves 11 cycles of blanking between lines
+    setup(run)
+    for frame in range(2):
+        if frame:
+            run.frame_start()
+        for number in range(14):
+            run.line(flags=TIMED | (STEADY if number >= 2 else 0))
+        run.frame_end()
+
+    # configuration between frames at the minimum spacing
+    run.configure(Config(zero_bins=14, mean_enable=0, cubic=(2.0, 0.98, 1.0e-5, 0.0), phase='linear'))
+    run.frame_start()
+    run.lines(4)
+    run.frame_end()
+    one_register_packets(run)
+
+    # a DISP packet behind the last lines of a frame, as in the packets run
+    frame_tail(run, TAIL_STALL_KEPT, kept=True)
+    frame_tail(run, TAIL_STALL_DROPPED, kept=False, dispersion=(2.5, -1.0))
+    run.end()
+
+
+# name, build and seed; the seeds stay with their runs when the list changes
 RUNS = [
-    ('workload', workload),
-    ('packets', packets),
-    ('registers', registers),
-    ('core_reset', core_reset),
-    ('cam_reset', cam_reset),
-    ('stall_brief', stall_brief),
-    ('stall_long', stall_long),
-    ('stall_toggle', stall_toggle),
-    ('lengths', lengths),
-    ('gaps', gaps),
-    ('mixed', mixed),
-    ('reset_release', reset_release),
+    ('workload', workload, 1),
+    ('packets', packets, 2),
+    ('registers', registers, 3),
+    ('core_reset', core_reset, 4),
+    ('cam_reset', cam_reset, 5),
+    ('stalls', stalls, 6),
+    ('stall_long', stall_long, 7),
+    ('lengths', lengths, 9),
+    ('gaps', gaps, 10),
+    ('mixed', mixed, 11),
+    ('reset_release', reset_release, 12),
+    ('grade125', grade125, 13),
 ]
+
+# runs at a fixed core period, whatever the bench is given
+GRADES = {'grade125': GRADE125_PERIOD_PS}
 
 
 def write_library(library):
@@ -815,10 +978,10 @@ def main():
     names = sys.argv[1:]
     library = make_library()
     write_library(library)
-    for seed, (name, build) in enumerate(RUNS, start=1):
+    for name, build, seed in RUNS:
         if names and name not in names:
             continue
-        run = Run(name, library, seed)
+        run = Run(name, library, seed, GRADES.get(name, CORE_PERIOD_PS))
         build(run)
         if not run.ops or run.ops[-1] >> 56 != OP_END:
             run.end()

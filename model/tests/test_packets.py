@@ -123,3 +123,65 @@ def test_line_speed():
     start = time.perf_counter()
     model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])
     assert time.perf_counter() - start < 0.5
+
+
+# dropped-packet state
+def resume_packet():
+    return am.register_packets(am.TARGET_CAM, 1, [2])[0]
+
+
+def test_dropped_packet_stops_lines_until_resume():
+    rng = random.Random(23)
+    model = loaded_model()
+    model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])
+    assert not model.packet([am.header(am.TARGET_DISP, 0, 4), 1, 2, 3])
+    assert model.halted
+
+    # lines are dropped with their tags, while good packets still apply
+    assert model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)]) is None
+    assert model.packet(am.register_packets(am.TARGET_CORE, 8, [33])[0])
+    assert model.halted and model.core['ZERO_BINS'] == 33
+    assert model.packet(am.register_packets(am.TARGET_CAM, 1, [1])[0])
+    assert model.halted
+    assert model.packet(resume_packet())
+    assert not model.halted and model.cam['CONTROL'] == 0
+    result = model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])
+    assert result['tag'] == 2 and result['registers']['ZERO_BINS'] == 33
+
+
+def test_every_kind_of_dropped_packet_halts():
+    for words in ([am.header(am.TARGET_CAM, 0, 2), 9],
+                  [am.header(am.TARGET_CORE, 8, 1), 9, 9],
+                  [am.header(am.TARGET_PHASE, 0, 600 % 512)] + [0] * 600):
+        model = loaded_model()
+        assert not model.packet(words)
+        assert model.halted
+    model = loaded_model()
+    model.packet_dropped()
+    assert model.halted
+
+    # a malformed RESUME is itself a dropped packet
+    assert not model.packet([am.header(am.TARGET_CAM, 1, 2), 2])
+    assert model.halted
+
+
+def test_cam_reset_leaves_dropped_state():
+    rng = random.Random(24)
+    model = loaded_model()
+    model.packet_dropped()
+    model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])
+    model.cam_reset()
+    assert not model.halted and model.seeding
+    assert model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])['seeded']
+
+
+def test_halted_line_updates_background():
+    rng = random.Random(25)
+    model = loaded_model()
+    model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])
+    model.packet_dropped()
+    before = list(model.bg)
+    pairs = [rng.randrange(1 << 24) for _ in range(am.PAIRS)]
+    assert model.line(pairs) is None
+    _, expected = am.background_line(before, pairs, 4, False)
+    assert model.bg == expected and model.tag == 2
