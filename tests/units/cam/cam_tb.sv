@@ -14,6 +14,12 @@ module cam_tb;
   localparam int OP_STALL          = 7;
   localparam int OP_CORE_RESET     = 8;
   localparam int OP_DRAIN          = 9;
+  localparam int OP_CAM_RESET_PKT  = 10;
+  localparam int OP_CAM_RESET      = 11;
+  localparam int OP_CORE_PERIOD    = 12;
+
+  localparam int NOT_WRITTEN       = 1;
+  localparam int WATCH_AFTER       = 24;
 
   localparam int KIND_LINE   = 1;
   localparam int KIND_PACKET = 2;
@@ -59,8 +65,10 @@ module cam_tb;
   logic cam_rst_n = 1'b0;
   logic core_rst_n = 1'b0;
 
+  real core_half_ns = 4.1667;
+
   always #8.333 cam_clk = ~cam_clk;
-  always #4.1667 core_clk = ~core_clk;
+  always #(core_half_ns) core_clk = ~core_clk;
 
   // camera inputs
   logic [23:0] cam_pixel = '0;
@@ -78,6 +86,8 @@ module cam_tb;
   logic [15:0] ingest_tag;
   logic [7:0]  bg_step;
   logic        reseed;
+  logic        resume;
+  logic        packet_dropped;
 
   cam_ingest u_cam_ingest (
     .clk             (cam_clk),
@@ -94,7 +104,9 @@ module cam_tb;
     .out_ok          (ingest_ok),
     .out_tag         (ingest_tag),
     .bg_step         (bg_step),
-    .reseed          (reseed)
+    .reseed          (reseed),
+    .resume          (resume),
+    .packet_dropped  (packet_dropped)
   );
 
   logic        sample_valid;
@@ -106,9 +118,11 @@ module cam_tb;
   logic        sample_ok;
   logic [15:0] sample_tag;
 
+  // The resets reach the units directly here, so the memory ports stay enabled.
   bg_median u_bg_median (
     .clk        (cam_clk),
     .rst_n      (cam_rst_n),
+    .mem_access (1'b1),
     .bg_step    (bg_step),
     .reseed     (reseed),
     .in_valid   (ingest_valid),
@@ -150,6 +164,8 @@ module cam_tb;
     .in_end          (sample_end),
     .in_ok           (sample_ok),
     .in_tag          (sample_tag),
+    .packet_dropped  (packet_dropped),
+    .resume          (resume),
     .bank_write_en   (bank_write_en),
     .bank_write_addr (bank_write_addr),
     .bank_write_data (bank_write_data),
@@ -168,14 +184,16 @@ module cam_tb;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_2p_256x32 u_bank (
-      .write_clk  (cam_clk),
-      .write_en   (bank_write_en[bank]),
-      .write_addr (bank_write_addr),
-      .write_data (bank_write_data),
-      .read_clk   (core_clk),
-      .read_en    (bank_read_en[bank]),
-      .read_addr  (bank_read_addr[bank]),
-      .read_data  (bank_read_data[bank])
+      .write_clk    (cam_clk),
+      .write_access (1'b1),
+      .write_en     (bank_write_en[bank]),
+      .write_addr   (bank_write_addr),
+      .write_data   (bank_write_data),
+      .read_clk     (core_clk),
+      .read_access  (1'b1),
+      .read_en      (bank_read_en[bank]),
+      .read_addr    (bank_read_addr[bank]),
+      .read_data    (bank_read_data[bank])
     );
   end
 
@@ -608,6 +626,31 @@ module cam_tb;
     end
   end
 
+  // a line in the dropped-packet state must neither write a bank nor raise full
+  int         watch_until = -1;
+  int         watch_events;
+  realtime    watch_start;
+  logic [1:0] watch_full;
+
+  always @(negedge cam_clk) begin
+    if (watch_until >= 0) begin
+      if (bank_write_en != '0 || (half_full & ~watch_full) != '0) begin
+        watch_events++;
+        if (watch_events == 1) begin
+          fail($sformatf("line sent at %0t ns while lines are blocked: bank_write_en %b, full %b to %b",
+                         watch_start, bank_write_en, watch_full, half_full));
+        end
+      end
+      watch_full = half_full;
+      if (cam_cycle >= watch_until) begin
+        if (watch_events == 0) begin
+          pass($sformatf("line sent at %0t ns: no bank write and no full while lines are blocked", watch_start));
+        end
+        watch_until = -1;
+      end
+    end
+  end
+
   // camera driver
   task automatic cam_word(logic valid, logic [23:0] word);
     @(posedge cam_clk);
@@ -665,7 +708,13 @@ module cam_tb;
         cam_frame_valid <= a[0];
       end
       OP_LINE: begin
-        $display("%0t ns  line of %0d pairs", $time, a);
+        $display("%0t ns  line of %0d pairs%s", $time, a, c[0] ? ", lines blocked" : "");
+        if ((c & NOT_WRITTEN) != 0) begin
+          watch_events = 0;
+          watch_full   = half_full;
+          watch_start  = $time;
+          watch_until  = cam_cycle + a + WATCH_AFTER;
+        end
         for (int word = 0; word < a; word++) begin
           cam_word(1'b1, pixels[b + word]);
         end
@@ -693,6 +742,31 @@ module cam_tb;
           cam_word(1'b1, pixels[b + word]);
         end
         cam_word(1'b0, '0);
+      end
+      OP_CAM_RESET_PKT: begin
+        $display("%0t ns  packet of %0d words with a cam reset at word %0d", $time, a, c);
+        for (int word = 0; word < a; word++) begin
+          if (word == c) begin
+            cam_rst_n <= 1'b0;
+          end
+          if (word == c + 4) begin
+            cam_rst_n <= 1'b1;
+          end
+          cam_word(1'b1, words[b + word]);
+        end
+        cam_word(1'b0, '0);
+      end
+      OP_CAM_RESET: begin
+        $display("%0t ns  cam reset for %0d cycles", $time, a);
+        @(posedge cam_clk);
+        cam_rst_n <= 1'b0;
+        repeat (a - 1) @(posedge cam_clk);
+        cam_rst_n <= 1'b1;
+      end
+      OP_CORE_PERIOD: begin
+        $display("%0t ns  core_clk period %0d ps", $time, a);
+        @(posedge core_clk);
+        core_half_ns = real'(a) / 2000.0;
       end
       OP_WAIT_SLOTS: begin
         cycles = 0;
@@ -728,6 +802,7 @@ module cam_tb;
   // scenario
   initial begin
     string folder;
+    $timeformat(-9, 3, "", 0);
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "vectors";
     end

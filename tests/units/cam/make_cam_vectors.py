@@ -22,6 +22,9 @@ OP_WAIT_SLOTS = 6
 OP_STALL = 7
 OP_CORE_RESET = 8
 OP_DRAIN = 9
+OP_CAM_RESET_PACKET = 10
+OP_CAM_RESET = 11
+OP_CORE_PERIOD = 12
 
 KIND_LINE = 1
 KIND_PACKET = 2
@@ -32,6 +35,22 @@ LOST = 4
 
 CORE_DEFAULTS = [0, 0, 0, 1 << 12, 0, 0, 0, 0, 8, 1]
 CORE_MASKS = [0xFFFFFF] * 8 + [0x1FF, 0x1]
+
+# line flag of OP_LINE: the writer must neither write the banks nor raise full
+NOT_WRITTEN = 1
+
+# CONTROL bit that ends the dropped-packet state
+RESUME = 2
+
+# Starts may come once every 1,088 core periods, counted in cam cycles.
+CAM_PERIOD_PS = 16666
+CORE_PERIOD_PS = 8333
+FAST_CORE_PERIOD_PS = 8000
+START_CORE_PERIODS = 1088
+
+
+def start_spacing(core_period_ps):
+    return -(-START_CORE_PERIODS * core_period_ps // CAM_PERIOD_PS)
 
 
 class Scenario:
@@ -53,11 +72,40 @@ class Scenario:
         self.lines_enabled = False
         self.tag = 0
 
+        # dropped-packet state of the writer
+        self.lines_blocked = False
+
+        # cam cycles since the last wait of unknown length, and the last start since then
+        self.cycle = 0
+        self.last_start = None
+
         # core-side state
         self.core = list(CORE_DEFAULTS)
 
     def op(self, code, a=0, b=0, c=0):
         self.ops.append((code, a, b, c))
+        if code == OP_IDLE:
+            self.cycle += a
+        elif code == OP_FRAME:
+            self.cycle += 1
+        elif code in (OP_LINE, OP_PACKET, OP_CAM_RESET_LINE, OP_CAM_RESET_PACKET):
+            self.last_start = self.cycle
+            self.cycle += a + 1
+        elif code == OP_CAM_RESET:
+            self.cycle += a
+        elif code != OP_END:
+            self.cycle = 0
+            self.last_start = None
+
+    # idle until the next start falls the given number of cam cycles after the last one
+    def space_start(self, cycles):
+        if self.last_start is None:
+            return
+        gap = self.last_start + cycles - self.cycle
+        if gap < 0:
+            raise ValueError('start spacing of %d cam cycles missed by %d' % (cycles, -gap))
+        if gap:
+            self.idle(gap)
 
     def drain(self):
         self.op(OP_DRAIN, len(self.items))
@@ -83,11 +131,13 @@ class Scenario:
         pairs = self.make_pairs(count, pattern)
         offset = len(self.pixels)
         self.pixels += pairs
-        self.op(OP_LINE, count, offset)
+        blocked = counted and self.frame and self.lines_enabled and self.lines_blocked
+        self.op(OP_LINE, count, offset, NOT_WRITTEN if blocked else 0)
         if counted:
             self.take_line(pairs, flags)
         return pairs
 
+    # A blocked line still moves the background, and a whole one ends seeding.
     def take_line(self, pairs, flags):
         if not (self.frame and self.lines_enabled):
             return
@@ -97,6 +147,8 @@ class Scenario:
         if len(pairs) != 512:
             return
         self.seeding = False
+        if self.lines_blocked:
+            flags |= MUST_DROP
         total = line_sum(samples)
         mean = (total >> 10) if self.core[9] else 0
         offset = len(self.samples)
@@ -105,7 +157,8 @@ class Scenario:
         self.items.append((KIND_LINE, flags, tag, total, mean, self.core[8], offset, 0))
 
     # packets
-    def packet(self, words, good=True, rise_at=0):
+    # A bad packet, or one that finds no free half, blocks the lines until RESUME.
+    def packet(self, words, good=True, rise_at=0, no_free_half=False):
         offset = len(self.words)
         self.words += words
         self.op(OP_PACKET, len(words), offset, rise_at)
@@ -114,6 +167,7 @@ class Scenario:
             self.lines_enabled = True
             self.tag = 0
         if not good:
+            self.lines_blocked = True
             return
         target = words[0] >> 22
         address = (words[0] >> 9) & 0x1FF
@@ -122,8 +176,14 @@ class Scenario:
             for index, word in enumerate(data):
                 if address + index == 0:
                     self.step = word & 0xFF
-                elif address + index == 1 and word & 1:
-                    self.seeding = True
+                elif address + index == 1:
+                    if word & 1:
+                        self.seeding = True
+                    if word & RESUME:
+                        self.lines_blocked = False
+            return
+        if no_free_half:
+            self.lines_blocked = True
             return
         if target == 1:
             for index, word in enumerate(data):
@@ -146,15 +206,32 @@ class Scenario:
         return [value[0] | value[1] << 24, value[2] | value[3] << 24, value[4] | value[5] << 24,
                 value[6] | value[7] << 24, value[8], value[9]]
 
+    def cam_reset_state(self):
+        self.step = 4
+        self.seeding = True
+        self.lines_enabled = False
+        self.lines_blocked = False
+        self.tag = 0
+
     def cam_reset_line(self, count, reset_at):
         pairs = self.make_pairs(count)
         offset = len(self.pixels)
         self.pixels += pairs
         self.op(OP_CAM_RESET_LINE, count, offset, reset_at)
-        self.step = 4
-        self.seeding = True
-        self.lines_enabled = False
-        self.tag = 0
+        self.cam_reset_state()
+
+    def cam_reset_packet(self, words, reset_at):
+        offset = len(self.words)
+        self.words += words
+        self.op(OP_CAM_RESET_PACKET, len(words), offset, reset_at)
+        self.cam_reset_state()
+
+    def cam_reset(self, cycles):
+        self.op(OP_CAM_RESET, cycles)
+        self.cam_reset_state()
+
+    def core_period(self, period_ps):
+        self.op(OP_CORE_PERIOD, period_ps)
 
     def core_reset(self, cycles):
         self.op(OP_CORE_RESET, cycles)
@@ -167,6 +244,8 @@ class Scenario:
 def build(seed):
     s = Scenario(seed)
     r = s.random
+    full_rate = start_spacing(CORE_PERIOD_PS)
+    fast_rate = start_spacing(FAST_CORE_PERIOD_PS)
 
     # configuration before the first frame
     s.idle(20)
@@ -190,17 +269,33 @@ def build(seed):
     s.set_frame(0)
     s.idle(20)
 
-    # malformed, overlong and interrupted packets
-    s.packet([header(1, 0, 3)] + s.random_words(2), good=False)
-    s.idle(10)
-    s.packet([header(1, 0, 2)] + s.random_words(4), good=False)
-    s.idle(10)
-    s.packet([header(3, 0, 511)] + s.random_words(600), good=False)
-    s.idle(10)
-    s.packet([header(1, 4, 4)] + s.random_words(4), good=False, rise_at=3)
-    s.idle(10)
-    s.set_frame(0)
-    s.idle(10)
+    # each kind of dropped packet blocks the lines until RESUME
+    drops = [
+        ([header(1, 0, 3)] + s.random_words(2), 0),
+        ([header(1, 0, 2)] + s.random_words(4), 0),
+        ([header(3, 0, 511)] + s.random_words(600), 0),
+        ([header(1, 4, 4)] + s.random_words(4), 3),
+    ]
+    for words, rise_at in drops:
+        s.packet(words, good=False, rise_at=rise_at)
+        s.idle(10)
+        s.set_frame(1)
+        s.idle(10)
+        s.line()
+        s.idle(80)
+        s.line()
+        s.idle(80)
+        s.set_frame(0)
+        s.idle(10)
+        s.packet([header(0, 1, 1), RESUME])
+        s.idle(10)
+        s.set_frame(1)
+        s.idle(10)
+        s.line()
+        s.idle(80)
+        s.set_frame(0)
+        s.idle(10)
+    s.drain()
 
     # partial table packet at the end of DISP, registers beyond the map
     s.packet([header(3, 500, 61)] + s.random_words(61))
@@ -220,23 +315,38 @@ def build(seed):
     s.packet([header(0, 0, 1), 3])
     s.idle(4)
     s.packet([header(1, 9, 1), 1])
-    s.idle(544)
     s.set_frame(1)
+    s.space_start(full_rate)
 
-    # lines and a packet at the full rate of one start in 544 cycles
+    # lines and a packet at the full rate
     s.line()
-    s.idle(32)
+    s.space_start(full_rate)
     s.line()
-    s.idle(32)
     s.set_frame(0)
+    s.space_start(full_rate)
     s.packet([header(1, 8, 1), 100])
-    s.idle(541)
     s.set_frame(1)
+    s.space_start(full_rate)
     s.line()
-    s.idle(32)
+    s.space_start(full_rate)
     s.line()
-    s.idle(32)
     s.drain()
+
+    # back to back at the full rate of a 125 MHz core_clk
+    s.core_period(FAST_CORE_PERIOD_PS)
+    s.line()
+    for _ in range(5):
+        s.space_start(fast_rate)
+        s.line()
+    s.set_frame(0)
+    s.space_start(fast_rate)
+    s.packet([header(1, 8, 1), 16])
+    s.set_frame(1)
+    for _ in range(3):
+        s.space_start(fast_rate)
+        s.line()
+    s.drain()
+    s.core_period(CORE_PERIOD_PS)
 
     # no free half while the core is stalled
     s.op(OP_STALL, 1)
@@ -289,6 +399,65 @@ def build(seed):
     s.idle(40)
     s.line()
     s.idle(40)
+    s.drain()
+
+    # a packet that finds no free half blocks the lines
+    s.op(OP_STALL, 1)
+    s.line()
+    s.idle(32)
+    s.line()
+    s.idle(32)
+    s.set_frame(0)
+    s.packet([header(1, 8, 1), 9], no_free_half=True)
+    s.idle(32)
+    s.op(OP_STALL, 0)
+    s.drain()
+    s.set_frame(1)
+    s.idle(10)
+    s.line()
+    s.idle(80)
+    s.line()
+    s.idle(80)
+    s.set_frame(0)
+    s.packet([header(0, 1, 1), RESUME])
+    s.idle(10)
+    s.set_frame(1)
+    s.idle(10)
+    s.line()
+    s.idle(80)
+    s.drain()
+
+    # a cam reset leaves the dropped-packet state
+    s.set_frame(0)
+    s.packet([header(2, 0, 5)] + s.random_words(4), good=False)
+    s.idle(10)
+    s.set_frame(1)
+    s.idle(10)
+    s.line()
+    s.idle(80)
+    s.set_frame(0)
+    s.idle(10)
+    s.cam_reset(6)
+    s.idle(20)
+    s.set_frame(1)
+    s.idle(10)
+    s.line()
+    s.idle(80)
+    s.line()
+    s.idle(80)
+    s.drain()
+
+    # a packet cut by a cam reset does not enter it
+    s.set_frame(0)
+    s.idle(10)
+    s.cam_reset_packet([header(1, 0, 10)] + s.random_words(10), 5)
+    s.idle(20)
+    s.set_frame(1)
+    s.idle(10)
+    s.line()
+    s.idle(80)
+    s.line()
+    s.idle(80)
     s.drain()
     s.op(OP_END)
     return s
