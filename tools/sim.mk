@@ -19,7 +19,8 @@ UNIT_RUNS := \
   dispersion|tests/units/datapath/dispersion.f|tb_dispersion| \
   fft|tests/units/fft/fft.f|fft_tb|+cases=tests/cases/fft \
   cam_seed1|tests/units/cam/cam_tb.f|cam_tb|+vectors=tests/cases/cam/seed1 \
-  cam_seed2|tests/units/cam/cam_tb.f|cam_tb|+vectors=tests/cases/cam/seed2
+  cam_seed2|tests/units/cam/cam_tb.f|cam_tb|+vectors=tests/cases/cam/seed2 \
+  reset|tests/units/reset/reset.f|reset_tb|
 
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.split("=")[1].split()[0] for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 
