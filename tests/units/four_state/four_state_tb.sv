@@ -5,6 +5,7 @@ module four_state_tb;
   localparam real CORE_PERIOD = 8.333;
   localparam real CAM_PERIOD = 16.666;
   localparam int RESET_CYCLES = 8;
+  localparam int RESET_SYNC_EDGES = 3;
   localparam int RUN_CYCLES = 400;
 
   logic        cam_clk = 1'b0;
@@ -89,7 +90,10 @@ module four_state_tb;
     cam_rst_n = 1'b0;
     core_rst_n = 1'b0;
     $display("resets asserted at %0.1f ns", $realtime);
-    #(CORE_PERIOD);
+
+    // The logic enters reset on the third edge that samples the input low, so outputs are judged from then on.
+    repeat (RESET_SYNC_EDGES) @(posedge core_clk);
+    #(1.0);
     checking = 1'b1;
     repeat (RESET_CYCLES) @(posedge cam_clk);
     #(1.0);
