@@ -8,9 +8,9 @@ EQUIV_CMD = eqcheck
 synthesize = SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_TAPS=$(TAPS) SYNTH_SDC=$(2) SYNTH_FILE_LIST=$(3) \
   $(SYNTH_CMD) tools/synth.tcl
 
-# a layout stage: $(call layout_stage,script,netlist)
+# a layout stage: $(call layout_stage,script,netlist[,layout folder])
 LAYOUT_HOOKS = tools/layout_hooks.tcl
-layout_stage = LAYOUT_OUT=$(LAYOUT_DIR) LAYOUT_THREADS=$(THREADS) LAYOUT_NETLIST=$(2) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+layout_stage = LAYOUT_OUT=$(or $(3),$(LAYOUT_DIR)) LAYOUT_THREADS=$(THREADS) LAYOUT_NETLIST=$(2) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   $(LAYOUT_CMD) $(1)
 
 # reports of a stage: $(call check_logs,stage,log)
