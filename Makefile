@@ -18,7 +18,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
 
-.PHONY: all ci own-checks test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
+.PHONY: all ci own-checks eco handoff handoff-eco test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
   cts route final gds routed-picture signoff signoff-quick clean FORCE
 all: place picture check-floorplan
 
@@ -107,6 +107,51 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 
 gds: $(LAYOUT_DIR)/final.gds
 
+# timing ECO of the 125 MHz grade on the routed base, with its own GDS
+ECO_BUILD := build/ascan125
+ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
+
+$(ECO_LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/final.def $(LOAD_SCRIPTS) flow/eco.tcl FORCE
+	$(call input_hashes,$(THREADS))
+
+$(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/eco.sha256
+	@mkdir -p $(ECO_BUILD)/logs
+	CORE_PERIOD=8.0 ECO_OUT=$(ECO_LAYOUT_DIR) $(call layout_stage,flow/eco.tcl,) 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+	$(call check_logs,eco,$(ECO_BUILD)/logs/eco.log)
+	sha256sum $(LAYOUT_DIR)/final.def $@ | tee $(ECO_LAYOUT_DIR)/reports/def_sums.txt
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd views_file=$(ECO_LAYOUT_DIR)/final_views.txt -rd gds_file=$@ \
+	  -rd top=ascan 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+	test -s $@
+
+eco: $(ECO_LAYOUT_DIR)/final.gds
+
+# Hand-off views of a layout: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and SDC. $(1) is the build folder and $(2) the core period's setting.
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_FILES := ascan.gds ascan.lef $(foreach corner,$(HANDOFF_CORNERS),ascan_$(corner).lib) ascan.v ascan.spef \
+  ascan_func.sdc ascan_shift.sdc
+
+define handoff_views
+	VIEW_OUT=$(1)/handoff VIEW_CORNER=all $(2) $(call layout_stage,flow/handoff.tcl,,$(1)/layout) 2>&1 \
+	  | tee $(1)/logs/handoff.log
+	for corner in $(HANDOFF_CORNERS); do \
+	  VIEW_OUT=$(1)/handoff VIEW_CORNER=$$corner $(2) $(call layout_stage,flow/handoff.tcl,,$(1)/layout) 2>&1 \
+	    | tee $(1)/logs/handoff_$$corner.log; \
+	done
+	cd $(1)/handoff && for file in $(HANDOFF_FILES); do test -s $$file; done && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+endef
+
+$(BUILD)/handoff/SHA256SUMS: $(LAYOUT_DIR)/final.gds flow/handoff.tcl
+	$(call handoff_views,$(BUILD),)
+
+$(ECO_BUILD)/handoff/SHA256SUMS: $(ECO_LAYOUT_DIR)/final.gds flow/handoff.tcl
+	$(call handoff_views,$(ECO_BUILD),CORE_PERIOD=8.0)
+
+handoff: $(BUILD)/handoff/SHA256SUMS
+handoff-eco: $(ECO_BUILD)/handoff/SHA256SUMS
+
 # picture of the routed design at the size of the README's, for doc/images
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 openroad -no_init -exit flow/picture.tcl \
@@ -164,12 +209,19 @@ own-checks: $(LAYOUT_DIR)/final.gds
 	$(MAKE) check-floorplan four-state
 	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(LAYOUT_DIR)/final.def
 
-# The whole sign-off run, from the RTL to the GDS, after the project's own
-# checks. It takes over an hour, most of it in DRC.
+# The whole sign-off of both grades, from the RTL to the GDS, after the
+# project's own checks, and the hand-off views. Each sign-off run takes over
+# an hour, most of it in DRC.
 signoff: own-checks
 	signoff run signoff/ascan.toml --out $(BUILD)/signoff
 	$(MAKE) clock-check CHECK_LAYOUT=$(LAYOUT_DIR)/final.def \
 	  CHECK_SPEF='$(BUILD)/signoff/parasitics/{library_corner}.spef'
+	$(MAKE) eco
+	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO_LAYOUT_DIR)/final.def
+	signoff run signoff/ascan125.toml --out $(ECO_BUILD)/signoff
+	$(MAKE) clock-check CHECK_LAYOUT=$(ECO_LAYOUT_DIR)/final.def \
+	  CHECK_SPEF='$(ECO_BUILD)/signoff/parasitics/{library_corner}.spef'
+	$(MAKE) handoff handoff-eco
 
 # timing and electrical checks alone, between layouts
 signoff-quick: $(LAYOUT_DIR)/final.gds

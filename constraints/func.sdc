@@ -1,6 +1,11 @@
 # Functional mode
 
+# The 125 MHz grade's timing ECO sets CORE_PERIOD to 8.0, and every core
+# budget below follows the period.
 set core_period 8.333
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 set cam_period 16.666
 
 # clocks
@@ -26,8 +31,12 @@ set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
 set data_inputs [get_ports {cam_pixel[*] cam_line_valid cam_frame_valid bin_ready cam_rst_n core_rst_n scan_in[*]}]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk cam_clk}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
+# A timing view for the chip is written without drivers, because the chip's
+# own cells drive the ports and their delay would be counted twice.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk cam_clk}]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
+}
 set_load 0.020 [get_ports {bin_value[*] bin_index[*] bin_tag[*] bin_valid scan_out[*]}]
 
 # Port budgets count from the mean clock arrival at the registers, so

@@ -1,0 +1,45 @@
+# Hand-off views
+
+set view_dir $::env(VIEW_OUT)
+set view_corner $::env(VIEW_CORNER)
+file mkdir $view_dir
+
+# Each corner's Liberty view is written in a session of its own with only
+# that corner loaded, because with several corners loaded the fast view took
+# the slow corner's clock-to-output delays.
+if {$view_corner ne "all"} {
+  source flow/settings.tcl
+  set_thread_count $threads
+  define_corners $view_corner
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
+  read_liberty [cell_lib_of $view_corner]
+  foreach lib [sram_libs_of $view_corner] {
+    read_liberty $lib
+  }
+  read_db $out_dir/final.odb
+
+  # The SDC leaves out its driving cells here, since the chip's own cells
+  # drive the ports and a driver inside the view would be counted twice.
+  set ::clock_tree_built 1
+  set ::env(TIMING_VIEW) 1
+  read_sdc constraints/func.sdc
+  source $platform/setRC.tcl
+  read_spef $out_dir/final.spef
+  write_timing_model -corner $view_corner -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib
+} else {
+
+  # views that hold for every corner, from the whole session of the flow
+  set load_from final
+  set tree_built 1
+  source flow/load.tcl
+  write_sdc -mode func -map_hpins $view_dir/${design}_func.sdc
+  write_sdc -mode shift -map_hpins $view_dir/${design}_shift.sdc
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  write_verilog $view_dir/$design.v
+  file copy -force $out_dir/final.spef $view_dir/$design.spef
+  file copy -force $out_dir/final.gds $view_dir/$design.gds
+}
