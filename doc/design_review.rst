@@ -124,12 +124,13 @@ reading of the plan against the requirements, after the first full pass.
        cycles) is 522.2 cam cycles, so the rule forbade the grade's purpose
        and the bench never sent lines closer than 544.
      - high
-     - The rule is 1,088 core periods: 544 cam cycles at 120 MHz and 523 at
-       125 MHz. The design needed no change: at 523 the half is free 35 cam
-       cycles before it is needed.
+     - The rule is 1,088 core periods rounded to the nearest cam cycle: 544
+       at 120 MHz and 522 at 125 MHz. Rounded up (523, 1,089.5 core
+       cycles), the sustained line interval would read 1,090 and miss the
+       1,088 of the requirement. The design needed no change.
      - Bench: every full-rate spacing follows the core period, and the
-       ``grade125`` run sends lines and packets back to back at 523 with an
-       8.0 ns core clock; cam unit test at 523.
+       ``grade125`` run sends lines and packets back to back at 522 with an
+       8.0 ns core clock; cam unit test at 522.
    * - R13
      - At the end of a frame, ``bin_ready`` low for 300 core cycles while the
        first of the last two lines is read delays its half's release past the

@@ -53,8 +53,9 @@ missing from the bins. The tag wraps modulo 2**16. The first line after a cam
 reset or a ``RESEED`` command seeds the background, and its bins are all zero.
 
 Lines and packets together may start at most once every 1,088 ``core_clk``
-periods: 544 ``cam_clk`` cycles at 120 MHz and 523 at 125 MHz. This is a
-rule for the sender. It keeps a free bank half ready at every start, provided
+periods, rounded to the nearest whole ``cam_clk`` cycle: 544 cycles at
+120 MHz and 522 (1,087.5 core periods) at 125 MHz. This is a rule for the
+sender. It keeps a free bank half ready at every start, provided
 that ``bin_ready`` was low for no more than 64 core cycles in total during the
 2,176 core cycles before the start. A longer stall holds the reader, and a
 line or packet that then finds no free half is dropped whole.

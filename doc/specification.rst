@@ -206,11 +206,11 @@ A line's half is released after 519 cam cycles to its last write and
 ``full``, the synchronizer, the 1,024 slots of the read and the return of
 ``taken``. It is needed again two starts after the line. With ``bin_ready``
 high, the testbench measures the half free 57 cam cycles before it is needed
-at 544 cam cycles and 8.333 ns, and 35 at 523 cam cycles and 8.0 ns. The
+at 544 cam cycles and 8.333 ns, and 33 at 522 cam cycles and 8.0 ns. The
 FIFO absorbs about 24 cycles of a stall before ``advance`` falls, and a
 stall delays the release by the rest. The longest single stall that still
 keeps a packet at the minimum spacing measured 135 core cycles at 120 MHz
-and 97 at 125 MHz, so the interface's allowance of 64 leaves a margin at
+and 93 at 125 MHz, so the interface's allowance of 64 leaves a margin at
 both grades.
 
 A packet is applied only after the previous line has left the dispersion

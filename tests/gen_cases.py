@@ -18,8 +18,8 @@ COMMAND = 'python3 tests/gen_cases.py'
 PAIRS = 512
 LIBRARY_LINES = 128
 
-# Starts are at least 1,088 core periods apart. The bench derives the full-rate spacing from its
-# core period, and the generator counts with the grade of each run.
+# Starts are 1,088 core periods apart, rounded to the nearest cam cycle. The bench derives the
+# full-rate spacing from its core period, and the generator counts with the grade of each run.
 START_CORE_PERIODS = 1088
 CAM_PERIOD_PS = 16666
 CORE_PERIOD_PS = 8333
@@ -27,7 +27,7 @@ GRADE125_PERIOD_PS = 8000
 
 
 def full_rate(core_period_ps):
-    return -(-START_CORE_PERIODS * core_period_ps // CAM_PERIOD_PS)
+    return (2 * START_CORE_PERIODS * core_period_ps + CAM_PERIOD_PS) // (2 * CAM_PERIOD_PS)
 
 
 # memory depths of tb/ascan_tb.sv
@@ -923,7 +923,7 @@ def mixed(run):
 
 
 def grade125(run):
-    # back to back at 523 cam cycles, which leaves 11 cycles of blanking between lines
+    # back to back at 522 cam cycles, which leaves 10 cycles of blanking between lines
     setup(run)
     for frame in range(2):
         if frame:

@@ -42,7 +42,7 @@ NOT_WRITTEN = 1
 # CONTROL bit that ends the dropped-packet state
 RESUME = 2
 
-# Starts may come once every 1,088 core periods, counted in cam cycles.
+# Starts may come once every 1,088 core periods, rounded to the nearest cam cycle.
 CAM_PERIOD_PS = 16666
 CORE_PERIOD_PS = 8333
 FAST_CORE_PERIOD_PS = 8000
@@ -50,7 +50,7 @@ START_CORE_PERIODS = 1088
 
 
 def start_spacing(core_period_ps):
-    return -(-START_CORE_PERIODS * core_period_ps // CAM_PERIOD_PS)
+    return (2 * START_CORE_PERIODS * core_period_ps + CAM_PERIOD_PS) // (2 * CAM_PERIOD_PS)
 
 
 class Scenario:
@@ -332,7 +332,7 @@ def build(seed):
     s.line()
     s.drain()
 
-    # back to back at the full rate of a 125 MHz core_clk
+    # back to back at 522 cam cycles, the full rate of a 125 MHz core_clk
     s.core_period(FAST_CORE_PERIOD_PS)
     s.line()
     for _ in range(5):
