@@ -111,12 +111,20 @@ gds: $(LAYOUT_DIR)/final.gds
 ECO_BUILD := build/ascan125
 ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
 
-$(ECO_LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/final.def $(LOAD_SCRIPTS) flow/eco.tcl FORCE
+# The round starts from the base sign-off's parasitics.
+ECO_SPEF_DIR := $(BUILD)/signoff/parasitics
+ECO_SPEFS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(ECO_SPEF_DIR)/$(corner).spef)
+
+$(ECO_SPEFS):
+	@echo "$@ is missing: run the base sign-off first (signoff run signoff/ascan.toml --out $(BUILD)/signoff)"
+	@false
+
+$(ECO_LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/final.def $(ECO_SPEFS) $(LOAD_SCRIPTS) flow/eco.tcl FORCE
 	$(call input_hashes,$(THREADS))
 
 $(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/eco.sha256
 	@mkdir -p $(ECO_BUILD)/logs
-	CORE_PERIOD=8.0 ECO_OUT=$(ECO_LAYOUT_DIR) $(call layout_stage,flow/eco.tcl,) 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+	CORE_PERIOD=8.0 ECO_OUT=$(ECO_LAYOUT_DIR) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call layout_stage,flow/eco.tcl,) 2>&1 | tee $(ECO_BUILD)/logs/eco.log
 	$(call check_logs,eco,$(ECO_BUILD)/logs/eco.log)
 	sha256sum $(LAYOUT_DIR)/final.def $@ | tee $(ECO_LAYOUT_DIR)/reports/def_sums.txt
 

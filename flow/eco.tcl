@@ -1,15 +1,24 @@
 # Timing ECO of the 125 MHz grade
 
 # The base's routed database is read with the functional constraints at the
-# grade's period (CORE_PERIOD of 8.0 in the environment) and timed on the
-# base's extracted wires.
+# grade's period (CORE_PERIOD of 8.0 in the environment).
 set load_from final
 set tree_built 1
 source flow/load.tcl
 set base_dir $out_dir
 set out_dir $::env(ECO_OUT)
 file mkdir $out_dir
-read_spef $base_dir/final.spef
+
+# Time the base on sign-off's parasitics, one file a corner for both modes.
+# The flow's own extraction is nominal, and sign-off's slow corner has 1.12
+# times its capacitance, so a round repaired on the flow's wires still
+# missed at sign-off.
+set signoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+foreach {corner library_corner} $signoff_corners {
+  foreach scene [list $corner shift_$corner] {
+    read_spef -corner $scene $::env(ECO_SPEF_DIR)/$library_corner.spef
+  }
+}
 
 # limits of a round, as shares of the base
 set eco_touched_limit 0.04
