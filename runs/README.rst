@@ -24,6 +24,14 @@ r02    9c106f7+  6          routed        +0.715    0.000    +0.051     0       
 r02    9c106f7+  6          sign-off      +0.594    0.000    +0.046     0         0      48,553    907,659
 r03    0889e6a   6          routed        +0.853    0.000    +0.047     0         0      48,307    907,634
 r03    0889e6a   6          sign-off      +0.782    0.000    +0.042     0         0      48,307    907,634
+r04    98623dc   6          placement     -0.092    -0.153   -0.65      not run   no     46,373    877,486
+r04    98623dc   6          clock tree    +0.321    0.000    +0.062     not run   no     48,625    909,936
+r04    98623dc   6          routed        +0.612    0.000    +0.078     0         0      48,771    911,462
+r04    98623dc   6          sign-off      +0.546    0.000    +0.065     0         0      48,771    911,462
+r05    5bcfceb   6          ECO 8.0 ns    +0.213    0.000    +0.065     0         0      48,771    911,462
+r05    98623dc   6          sign-off 8.0  +0.213    0.000    +0.065     0         0      48,771    911,462
+r05    98623dc   6          trial 7.6 a   -0.163    -0.859   +0.085     0         0      48,862    912,289
+r05    5bcfceb   6          trial 7.6 b   -0.081    -0.151   +0.101     0         0      48,957    913,249
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
 Records:
@@ -35,3 +43,11 @@ Records:
   record.
 * ``r03_signoff_pass.rst``: gated scan outputs and the whole sign-off run
   that passed.
+* ``r04_review_fixes.rst``: reset assertion synchronized with the SRAM
+  access enables, dropped packets, the spacing rule, the Metal3 capacity
+  cut, and the whole sign-off run of the base.
+* ``r05_eco_125mhz.rst``: the 125 MHz ECO round, which made no edit, its
+  sign-off at 8.0 ns, and two trial rounds at 7.6 ns (a: on the flow's
+  wires, b: on sign-off's) whose slack is sign-off's. The round's row gives
+  its start figures on sign-off's parasitics. The ``sign-off 8.0`` row ran
+  on the round of 98623dc, whose ``final.def`` equals that of 5bcfceb.
