@@ -7,59 +7,85 @@ background, resamples each line to linear wavenumber with a windowed-sinc
 interpolator, multiplies it by a dispersion phasor, transforms it with a
 1,024-point streaming FFT and sends the 512 positive-depth bins as log2 of
 the squared magnitude to the DMA engine on `core_clk`. It holds ten SRAMs
-and about 48,000 standard cells, and closes at 120 MHz, with a 125 MHz grade
-to follow by timing ECO.
+and about 48,800 standard cells. The base grade closes at 120 MHz, and the
+125 MHz grade is the same routed database after a timing ECO round, which
+found nothing to repair.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run r03 (`make doc-picture`, commit
-0889e6a): the BG and bank rows with channel 1 in the north, DISP, PHASE and
-the FFT delays below them, and the FFT and output logic in channel 2 in the
-south, with the camera pins on the west edge and the bin pins on the east
-edge.
+The picture is the routed layout of run r04 (`make doc-picture`, commit
+98623dc, the same `final.def` as the 125 MHz round of r05): the BG and bank
+rows with channel 1 in the north, DISP, PHASE and the FFT delays below them,
+and the FFT and output logic in channel 2 in the south, with the camera pins
+on the west edge and the bin pins on the east edge.
 
 ## Status
 
-The 120 MHz base is **signed off**: the whole sign-off run r03 ended SIGNOFF
-PASS (29 checks, both modes, slow, typical and fast corners), and the
+The 120 MHz base is **signed off**: the whole sign-off run r04 ended SIGNOFF
+PASS (28 checks, both modes, slow, typical and fast corners), and the
 project's own checks passed on the same layout. The block is one flat level,
-so its timing is its flat timing. The 125 MHz grade by timing ECO is not
-started. The RTL is frozen at commit a5d28f1 (`rtl/` is unchanged since); a
-later RTL change needs a reason from a report, a review finding or a failing
-test. The outline was fixed at the freeze (`frozen_core_um` in
-`flow/settings.tcl`).
+so its timing is its flat timing.
+
+The 125 MHz grade is **not signed off**. Its sign-off run (r05) ended SIGNOFF
+OPEN: every check passed but `frozen`, which stops with "frozen.start is the
+final layout itself" because the round made no edit. That is a fault of the
+command and stands in `signoff/pending` as a tool row. The round's own count
+of touched cells (0) and the equal SHA-256 sums of the two DEFs stand in for
+it.
+
+The RTL was frozen at commit a5d28f1 and changed once since, at 8c21446, for
+review findings R12 to R15 (reset assertion and dropped packets, see
+`doc/design_review.rst` and run r04). The outline was fixed at the freeze
+(`frozen_core_um` in `flow/settings.tcl`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, base grade | 8.333 ns (120 MHz) | setup +0.782 ns, hold +0.042 ns (worst over modes and corners) | sign-off r03, commit 0889e6a |
-| core clock, speed grade | 8.0 ns (125 MHz) by ECO | not started | |
-| camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r03 |
-| line interval | at most 1,088 core cycles | 1,088 (the camera's rate) | bench workload, sign-off r03 |
-| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 | bench workload, sign-off r03 |
-| insertion delay | at most 3.0 ns per clock | 1.50 ns `core_clk`, 0.90 ns `cam_clk` (slow, extracted, every sink) | clock check on r03 |
-| skew | at most 0.6 ns per clock | 0.19 ns `core_clk`, 0.10 ns `cam_clk` (slow) | clock check on r03 |
-| static IR drop | 3% per rail | 0.091% | sign-off r03 |
-| scan | chains of at most 1,000 flops, one clock each | 569 on `cam_clk`, 9 x 863 on `core_clk`; all shift | scan shift on r03 |
-| utilization | 54% at RTL freeze | 55.3% placed, 56.2% routed | r03 |
-| outline | about 1.5:1 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die | r03 |
-| size | about 33,000 placed cells (plan) | 48,307 routed, 39,428 synthesized; planned size corrected to about 45,000 placed | runs r01, r03 |
-| coverage | 90% of lines and branches | 100% and 99.82% | sign-off r03 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off r03 |
-| DRC, LVS | no violation | 0, LVS matched | sign-off r03 |
+| core clock, base grade | 8.333 ns (120 MHz) | setup +0.546 ns, hold +0.065 ns (worst over modes and corners) | sign-off r04 |
+| core clock, speed grade | 8.0 ns (125 MHz) by ECO | setup +0.213 ns, hold +0.065 ns; ECO round made no edit | sign-off r05 |
+| ECO round limits | 4% of instances, 2% of cell area, no flop, clock buffers resized only | 0 touched, 0 area, 0 flops | `eco_figures.rpt`, r05 |
+| camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r04 |
+| line interval | at most 1,088 core cycles | 1,088 at 8.333 ns and at 8.0 ns | bench workload, sign-off r04 and r05 |
+| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 at 8.333 ns, 2,112 at 8.0 ns | bench workload, sign-off r04 and r05 |
+| insertion delay | at most 3.0 ns per clock | 1.51 ns `core_clk`, 0.93 ns `cam_clk` (slow, extracted, every sink) | clock check on r04 |
+| skew | at most 0.6 ns per clock | 0.21 ns `core_clk`, 0.07 ns `cam_clk` (slow) | clock check on r04 |
+| static IR drop | 3% per rail | 0.085% | sign-off r04 |
+| scan | chains of at most 1,000 flops, one clock each | 574 on `cam_clk`, 8 x 864 and 1 x 856 on `core_clk`; all shift | scan shift on r04 |
+| utilization | 54% at RTL freeze | 55.3% placed | r04 |
+| outline | about 1.5:1 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die | r04 |
+| size | about 33,000 placed cells (plan) | 48,771 routed, 39,529 synthesized; planned size corrected to about 45,000 placed | runs r01, r04 |
+| coverage | 90% of lines and branches | 100% and 99.82% | sign-off r04 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off r04 |
+| DRC, LVS | no violation | 0, LVS matched | sign-off r04 and r05 |
+
+The figures come from the runs of r04 and r05 on commit 98623dc, whose
+layout later commits leave unchanged (`final.def` sha256 bdf7e455). The ECO
+round of commit 5bcfceb, which starts from sign-off's parasitics, writes the
+same `final.def`.
 
 Open:
 
-* The 125 MHz speed grade and its ECO rounds.
+* The 125 MHz grade's `frozen` check (tool row, above).
 * Sign-off's DRC notes that density rules were not run.
-* Sign-off's `rtl` check rests 320 of 28,084 compare points (the dispersion
-  products) on 20,000 random cycles rather than a proof. The placed netlist
-  is proved equal to the RTL by the equivalence target.
-* Two mutants survive (a register loaded before every use, and an address
-  bit flipped and restored before the table write); neither can change an
-  output. One branch (the -j rotation's clamp at -8192) is not reached by the
-  bench.
+* Sign-off's `rtl` check rests 324 of 28,102 compare points (the dispersion
+  products) on random cycles rather than a proof. The placed netlist is
+  proved equal to the RTL by the equivalence target.
+* Three mutants survive. `u_cam_ingest.out_tag` never reset and
+  `u_core_config.address[2]` inverted (flipped and restored before the table
+  write) can't change an output. `u_cam_reset.access_en` stuck at 1 leaves
+  the SRAM ports enabled in the cycle before the reset clears the logic
+  behind their pins. In zero-delay simulation that adds one ordinary access
+  in a line or packet that the reset drops anyway, and the clear lands at a
+  clock edge like any other change, so neither the bench nor the reset unit
+  test sees it. The hazard that the enable guards needs the reset tree's
+  delays, which no simulation of the project has.
+* One branch (the -j rotation's clamp at -8192) is not reached by the bench.
 * A stall sweep in the bench that catches one mutant depends on the
   pipeline's present latency (see `tb/README.rst`).
+* The bench does not test the rule of 64 stall cycles in total over 2,176,
+  spread over several stalls, nor a dropped cam-register packet or `RESEED`
+  while lines are stopped (see `tb/README.rst`).
+* The hand-off SPEF is the flow's nominal extraction; sign-off extracts each
+  corner again.
 
 ## Use
 
@@ -73,17 +99,25 @@ in the simulator, runs `signoff run signoff/ascan.toml --only
 lock,design,bench,coverage,mutants`, synthesizes and places the block, holds
 the placed design to the floorplan and scan targets, proves the placed
 netlist equal to the RTL, runs `signoff run --early` on the placed DEF, and
-runs the four-state and scan shift simulations. It took 6 min 42 s on a
-fresh clone.
+runs the four-state and scan shift simulations. It took 7 min 19 s on a
+fresh clone of commit a2adc3f.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 project's own checks (floorplan, clock insertion and skew over every sink,
-scan shift, four-state), then the sign-off command whole, and the clock
-check again on the extracted parasitics. It takes about 90 minutes, most of
-it in DRC.
+scan shift, four-state), then the sign-off command whole on the base, and the
+clock check again on the extracted parasitics. It then runs the 125 MHz ECO
+round (`make eco`), the own checks and the sign-off command on its layout,
+and writes the hand-off views of both grades. Each sign-off run takes about
+an hour, most of it in DRC.
+
+The hand-off views (`make handoff`, and `make handoff-eco` for the 125 MHz
+grade) go to `build/ascan/handoff/` and `build/ascan125/handoff/`: GDS, a LEF
+abstract, Liberty at the slow, typical and fast corners, the netlist, SPEF,
+the SDC of both modes and `SHA256SUMS`. `make eco` reads the base sign-off
+run's parasitics, so the base sign-off must have run first.
 
 Single steps: `make synth`, `make place`, `make cts`, `make route`, `make
-gds`, `make picture`, `make check-floorplan`, `make clock-check`, `make
+gds`, `make eco`, `make picture`, `make check-floorplan`, `make clock-check`, `make
 scan-shift`, `make four-state`, `make equivalence`, `make early`, `make test-units`, `make
 test-bench`, `make test-model`. `THREADS` (8) sets the thread count of
 synthesis and layout; runs repeat exactly at a fixed count. Outputs go to
