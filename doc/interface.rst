@@ -134,7 +134,9 @@ MEAN_ENABLE     core    9             [0]     1         subtract the line mean a
 
 ``RESEED`` and ``RESUME`` are commands. They hold no state: the background
 seeds from the next full line, and lines are processed again from the next
-line. PHASE and DISP keep their contents through either reset
+line. The background is updated ahead of the bank writer, so a full line
+that the writer drops (no free half, or lines stopped after a dropped
+packet) still updates the background and, when seeding is due, seeds it. PHASE and DISP keep their contents through either reset
 and hold unknown values after power-up, so they must be loaded before the
 first line.
 

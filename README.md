@@ -138,7 +138,7 @@ synthesis and layout; runs repeat exactly at a fixed count. Outputs go to
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `model/` | bit-exact reference model, its tests and error study |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench |
