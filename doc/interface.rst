@@ -63,9 +63,10 @@ line or packet that then finds no free half is dropped whole.
 Dropped packets
 ~~~~~~~~~~~~~~~
 
-A packet can be dropped because it found no free half, because its length
-differs from its header, or because ``cam_frame_valid`` rose before it
-ended. A dropped packet of any target stops the processing of lines, so a
+A packet can be dropped because its length differs from its header, or
+because ``cam_frame_valid`` rose before it ended. A core register or table
+packet is also dropped if it finds no free half. Cam register packets never
+use a half. A dropped packet of any target stops the processing of lines, so a
 line never runs with a register or table that missed its update. From the
 end of the dropped packet every line is dropped at the writer, with its tag
 skipped, until a cam register packet writes 1 to ``RESUME``. Packets are still
