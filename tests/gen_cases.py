@@ -70,6 +70,7 @@ READY_RANDOM = 2
 READY_ALTERNATE = 3
 READY_SPARSE = 4
 READY_TAIL = 5
+READY_PULSES = 6
 
 # bin_ready option: core cycles to wait before the mode starts, in bits [23:8]
 READY_DELAY_SHIFT = 8
@@ -83,6 +84,10 @@ TIMED_START = 1 << 30
 TAIL_STALL_DELAY = 400
 TAIL_STALL_KEPT = 64
 TAIL_STALL_DROPPED = 300
+
+# The interface allows bin_ready low for 64 core cycles in total over the 2,176 before a start.
+STALL_WINDOW = 2 * START_CORE_PERIODS
+STALL_ALLOWED = 64
 
 # Resets pass a three-stage synchronizer in functional mode, so hold each for four cycles or more.
 MIN_RESET_CYCLES = 4
@@ -258,6 +263,13 @@ class Run:
         if mode != READY_HIGH:
             start = self.cycle + delay // 2
             self.ready_low.append((start, start + core_cycles // 2))
+
+    def stall_pulses(self, count, low, spacing, delay=0):
+        assert 0 < low < spacing < 1 << 16 and 0 < count < 1 << 8
+        self.emit(OP_READY, a=READY_PULSES | delay << READY_DELAY_SHIFT, b=spacing << 16 | count << 8 | low)
+        for pulse in range(count):
+            start = self.cycle + (delay + pulse * spacing) // 2
+            self.ready_low.append((start, start + low // 2))
 
     def add_slot(self, values):
         self.slots.append(values)
@@ -482,17 +494,39 @@ def frame_tail(run, stall, kept, delay=None, offset=0, dispersion=(-3.5, 1.5)):
     run.ready(READY_LOW, stall, delay=delay)
     run.line(period=0)
     run.frame_end()
-    words = disp_quarter(dispersion)
-    run.packet(words, offset=offset, dropped=not kept)
+    tail_packet(run, disp_quarter(dispersion), kept, offset)
+
+
+def frame_tail_split(run, pieces, low, kept, dispersion):
+    # The same frame end with the stall in equal pieces, one in each share of the 2,176 core cycles
+    # ahead of the packet, which start with the line before the last.
+    spacing = STALL_WINDOW // pieces
+    delay = (spacing - low) // 2
+    assert (pieces * low <= STALL_ALLOWED) == bool(kept)
+    run.frame_start()
+    run.lines(2)
+    run.wait_start()
+    run.stall_pulses(pieces, low, spacing, delay)
+    run.line(period=0)
+    run.line()
+    run.frame_end()
+    tail_packet(run, disp_quarter(dispersion), kept)
+
+
+def tail_packet(run, words, kept, offset=0):
+    # With kept None the packet may be dropped, and the next frame's lines with it. A later frame
+    # would reuse their tags, so such a case ends its run.
+    run.packet(words, offset=offset, dropped=kept is False)
 
     # the next frame shows whether the packet was applied
     run.frame_start()
-    for entry in run.lines(3):
-        assert bool(entry['flags'] & MUST_DROP) != kept
+    for entry in run.lines(3, flags=MAY_DROP if kept is None else 0):
+        assert bool(entry['flags'] & MUST_DROP) == (kept is False)
     run.frame_end()
     if not kept:
         run.packet(words)
         run.resume()
+    if kept is False:
         run.frame_start()
         run.lines(3)
         run.frame_end()
@@ -503,11 +537,40 @@ def packets(run):
     run.lines(2)
     run.frame_end()
     configs = [Config(zero_bins=20 + 7 * number, mean_enable=number % 2, bg_step=2 + number,
-                      cubic=(4.0 - number, 0.97 + 0.004 * number, 2.0e-5, 1.0e-9)) for number in range(6)]
+                      cubic=(4.0 - number, 0.97 + 0.004 * number, 2.0e-5, 1.0e-9)) for number in range(7)]
 
     # length mismatches, both ways
     dropped_packet(run, [model.header(model.TARGET_CORE, 8, 2), 100, 0, 5], configs[0])
     dropped_packet(run, [model.header(model.TARGET_CORE, 8, 3), 200, 0], configs[1])
+
+    # A cam register packet shorter than its header stops the lines too. RESUME alone restarts them,
+    # and the lost BG_STEP of 60 must not have been applied.
+    run.packet([model.header(model.TARGET_CAM, 0, 2), 60])
+    assert run.model.halted and run.model.cam['BG_STEP'] != 60
+    run.frame_start()
+    for entry in run.lines(2):
+        assert entry['flags'] & MUST_DROP
+    run.frame_end()
+    run.resume()
+    run.frame_start()
+    run.lines(2)
+    run.frame_end()
+
+    # RESEED while the lines are stopped. The first stopped line seeds the background, so the first
+    # line after RESUME is measured against it and is not all zero.
+    run.packet([model.header(model.TARGET_CAM, 0, 1), 5, 5])
+    run.packet(model.register_packets(model.TARGET_CAM, 1, [1])[0])
+    assert run.model.halted and run.model.seeding
+    run.frame_start()
+    for entry in run.lines(2):
+        assert entry['flags'] & MUST_DROP
+    run.frame_end()
+    recover(run, configs[6])
+    run.frame_start()
+    run.line()
+    assert not run.last_result['seeded'] and any(run.last_result['values'])
+    run.line()
+    run.frame_end()
 
     # overlong packets, whose word count matches the length field modulo 512
     dropped_packet(run, [model.header(model.TARGET_CORE, 0, 600 % 512)] + [0x5a5a5a] * 600, configs[2])
@@ -552,8 +615,10 @@ def packets(run):
     run.lines(2)
     run.frame_end()
 
-    # a DISP packet behind the last lines of a frame, kept after a brief stall and dropped after a long one
+    # a DISP packet behind the last lines of a frame, kept after a brief stall, after the allowed
+    # total in four stalls, and dropped after a long one
     frame_tail(run, TAIL_STALL_KEPT, kept=True)
+    frame_tail_split(run, 4, STALL_ALLOWED // 4, kept=True, dispersion=(-1.0, 2.0))
     frame_tail(run, TAIL_STALL_DROPPED, kept=False, dispersion=(2.5, -1.0))
     run.end()
 
@@ -941,7 +1006,12 @@ def grade125(run):
 
     # a DISP packet behind the last lines of a frame, as in the packets run
     frame_tail(run, TAIL_STALL_KEPT, kept=True)
+    frame_tail_split(run, 4, STALL_ALLOWED // 4, kept=True, dispersion=(-1.0, 2.0))
     frame_tail(run, TAIL_STALL_DROPPED, kept=False, dispersion=(2.5, -1.0))
+
+    # Four stalls just over the allowed total, for which the interface promises nothing, so the
+    # packet and the next frame may be dropped. This case must end the run.
+    frame_tail_split(run, 4, STALL_ALLOWED // 4 + 1, kept=None, dispersion=(1.5, -0.5))
     run.end()
 
 
