@@ -51,3 +51,7 @@ Records:
   wires, b: on sign-off's) whose slack is sign-off's. The round's row gives
   its start figures on sign-off's parasitics. The ``sign-off 8.0`` row ran
   on the round of 98623dc, whose ``final.def`` equals that of 5bcfceb.
+* ``r06_bench_cases.rst``: split stalls, a dropped cam register packet and
+  ``RESEED`` while lines are stopped, added to the bench, with the function
+  checks of both configurations run again. It changed no layout, so it has
+  no row.

@@ -81,9 +81,9 @@ Open:
 * One branch (the -j rotation's clamp at -8192) is not reached by the bench.
 * A stall sweep in the bench that catches one mutant depends on the
   pipeline's present latency (see `tb/README.rst`).
-* The bench does not test the rule of 64 stall cycles in total over 2,176,
-  spread over several stalls, nor a dropped cam-register packet or `RESEED`
-  while lines are stopped (see `tb/README.rst`).
+* The bench tests the rule of 64 stall cycles in total over 2,176 only with
+  four equal, evenly spaced stalls, and drops cam register packets only by
+  their length, never by the rise of `cam_frame_valid` (see `tb/README.rst`).
 * The hand-off SPEF is the flow's nominal extraction; sign-off extracts each
   corner again.
 
