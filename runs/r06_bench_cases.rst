@@ -59,7 +59,7 @@ The 125 MHz configuration gave the same four passes. Coverage stayed at 100%
 of lines and 99.82% of branches, the mutants at 28 of 30 and 19 of 20 with
 the same three survivors, and the figures at 1,088 core cycles a line and a
 latency of 2,111 (8.333 ns) and 2,112 (8.0 ns). The twelve runs took 16.0 s
-in Verilator, against 12.0 s before the new cases. The other checks of r04
+in Verilator, against 13.3 s in the whole run of r04. The other checks of r04
 and r05 read no bench file and were not run again.
 
 Not checked
