@@ -112,19 +112,20 @@ ECO_BUILD := build/ascan125
 ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
 
 # The round starts from the base sign-off's parasitics.
-ECO_SPEF_DIR := $(BUILD)/signoff/parasitics
-ECO_SPEFS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(ECO_SPEF_DIR)/$(corner).spef)
+SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+BASE_SPEF_DIR := $(BUILD)/signoff/parasitics
+BASE_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(BASE_SPEF_DIR)/$(corner).spef)
 
-$(ECO_SPEFS):
+$(BASE_SPEFS):
 	@echo "$@ is missing: run the base sign-off first (signoff run signoff/ascan.toml --out $(BUILD)/signoff)"
 	@false
 
-$(ECO_LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/final.def $(ECO_SPEFS) $(LOAD_SCRIPTS) flow/eco.tcl FORCE
+$(ECO_LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/final.def $(BASE_SPEFS) $(LOAD_SCRIPTS) flow/eco.tcl FORCE
 	$(call input_hashes,$(THREADS))
 
 $(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/eco.sha256
 	@mkdir -p $(ECO_BUILD)/logs
-	CORE_PERIOD=8.0 ECO_OUT=$(ECO_LAYOUT_DIR) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call layout_stage,flow/eco.tcl,) 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+	CORE_PERIOD=8.0 ECO_OUT=$(ECO_LAYOUT_DIR) ECO_SPEF_DIR=$(BASE_SPEF_DIR) $(call layout_stage,flow/eco.tcl,) 2>&1 | tee $(ECO_BUILD)/logs/eco.log
 	$(call check_logs,eco,$(ECO_BUILD)/logs/eco.log)
 	sha256sum $(LAYOUT_DIR)/final.def $@ | tee $(ECO_LAYOUT_DIR)/reports/def_sums.txt
 
@@ -135,26 +136,40 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/gds.py
 
 eco: $(ECO_LAYOUT_DIR)/final.gds
 
-# Hand-off views of a layout: GDS, LEF, Liberty at each corner, netlist,
-# SPEF and SDC. $(1) is the build folder and $(2) the core period's setting.
+# Hand-off views of a layout: GDS, LEF, Liberty and SPEF at each corner,
+# netlist and SDC, timed on the parasitics of the layout's sign-off run.
+# $(1) is the build folder and $(2) the core period's setting.
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_FILES := ascan.gds ascan.lef $(foreach corner,$(HANDOFF_CORNERS),ascan_$(corner).lib) ascan.v ascan.spef \
-  ascan_func.sdc ascan_shift.sdc
+HANDOFF_FILES := ascan.gds ascan.lef $(foreach corner,$(HANDOFF_CORNERS),ascan_$(corner).lib ascan_$(corner).spef) \
+  ascan.v ascan_func.sdc ascan_shift.sdc
+ECO_SIGNOFF_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO_BUILD)/signoff/parasitics/$(corner).spef)
+
+$(ECO_SIGNOFF_SPEFS):
+	@echo "$@ is missing: run the 125 MHz sign-off first (signoff run signoff/ascan125.toml --out $(ECO_BUILD)/signoff)"
+	@false
 
 define handoff_views
-	VIEW_OUT=$(1)/handoff VIEW_CORNER=all $(2) $(call layout_stage,flow/handoff.tcl,,$(1)/layout) 2>&1 \
+	VIEW_OUT=$(1)/handoff VIEW_CORNER=all VIEW_SPEF_DIR=$(1)/signoff/parasitics $(2) $(call layout_stage,flow/handoff.tcl,,$(1)/layout) 2>&1 \
 	  | tee $(1)/logs/handoff.log
 	for corner in $(HANDOFF_CORNERS); do \
-	  VIEW_OUT=$(1)/handoff VIEW_CORNER=$$corner $(2) $(call layout_stage,flow/handoff.tcl,,$(1)/layout) 2>&1 \
+	  VIEW_OUT=$(1)/handoff VIEW_CORNER=$$corner VIEW_SPEF_DIR=$(1)/signoff/parasitics $(2) $(call layout_stage,flow/handoff.tcl,,$(1)/layout) 2>&1 \
 	    | tee $(1)/logs/handoff_$$corner.log; \
 	done
 	cd $(1)/handoff && for file in $(HANDOFF_FILES); do test -s $$file; done && sha256sum $(HANDOFF_FILES) > SHA256SUMS
 endef
 
-$(BUILD)/handoff/SHA256SUMS: $(LAYOUT_DIR)/final.gds flow/handoff.tcl
+HANDOFF_SCRIPTS := $(LOAD_SCRIPTS) flow/handoff.tcl
+
+$(BUILD)/handoff/inputs.sha256: $(LAYOUT_DIR)/final.gds $(BASE_SPEFS) $(HANDOFF_SCRIPTS) FORCE
+	$(call input_hashes,)
+
+$(BUILD)/handoff/SHA256SUMS: $(BUILD)/handoff/inputs.sha256
 	$(call handoff_views,$(BUILD),)
 
-$(ECO_BUILD)/handoff/SHA256SUMS: $(ECO_LAYOUT_DIR)/final.gds flow/handoff.tcl
+$(ECO_BUILD)/handoff/inputs.sha256: $(ECO_LAYOUT_DIR)/final.gds $(ECO_SIGNOFF_SPEFS) $(HANDOFF_SCRIPTS) FORCE
+	$(call input_hashes,CORE_PERIOD=8.0)
+
+$(ECO_BUILD)/handoff/SHA256SUMS: $(ECO_BUILD)/handoff/inputs.sha256
 	$(call handoff_views,$(ECO_BUILD),CORE_PERIOD=8.0)
 
 handoff: $(BUILD)/handoff/SHA256SUMS

@@ -28,7 +28,12 @@ if {$view_corner ne "all"} {
   set ::env(TIMING_VIEW) 1
   read_sdc constraints/func.sdc
   source $platform/setRC.tcl
-  read_spef $out_dir/final.spef
+
+  # Time the view on sign-off's extraction of this corner, which has 1.12
+  # and 0.88 times the nominal capacitance at the slow and fast corners.
+  set signoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+  set spef_dir $::env(VIEW_SPEF_DIR)
+  read_spef $spef_dir/[dict get $signoff_corners $view_corner].spef
   write_timing_model -corner $view_corner -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib
 } else {
 
@@ -40,6 +45,9 @@ if {$view_corner ne "all"} {
   write_sdc -mode shift -map_hpins $view_dir/${design}_shift.sdc
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog $view_dir/$design.v
-  file copy -force $out_dir/final.spef $view_dir/$design.spef
+  set signoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+  foreach {corner library_corner} $signoff_corners {
+    file copy -force $::env(VIEW_SPEF_DIR)/$library_corner.spef $view_dir/${design}_$corner.spef
+  }
   file copy -force $out_dir/final.gds $view_dir/$design.gds
 }
