@@ -14,26 +14,25 @@ Views
 and ``make handoff-eco`` those of the 125 MHz grade to
 ``build/ascan125/handoff/``. ``SHA256SUMS`` in each folder lists them.
 
-====================  ==============================================================
-file                  contents
-====================  ==============================================================
-``ascan.gds``         layout with the cells' and SRAMs' own layouts merged in
-``ascan.lef``         abstract: outline, pins, supply stripes, obstructions
-``ascan_slow.lib``    timing at slow_1p08V_125C
-``ascan_typ.lib``     timing at typ_1p20V_25C
-``ascan_fast.lib``    timing at fast_1p32V_m40C
-``ascan.v``           routed netlist, with scan
-``ascan.spef``        parasitics of the routed wires
-``ascan_func.sdc``    functional mode, as the block was signed off
-``ascan_shift.sdc``   scan shift mode
-====================  ==============================================================
+=======================  ===============================================================
+file                     contents
+=======================  ===============================================================
+``ascan.gds``            layout with the cells' and SRAMs' own layouts merged in
+``ascan.lef``            abstract: outline, pins, supply stripes, obstructions
+``ascan_slow.lib``       timing at slow_1p08V_125C
+``ascan_typ.lib``        timing at typ_1p20V_25C
+``ascan_fast.lib``       timing at fast_1p32V_m40C
+``ascan_CORNER.spef``    parasitics of the routed wires at each corner (slow, typ, fast)
+``ascan.v``              routed netlist, with scan
+``ascan_func.sdc``       functional mode, as the block was signed off
+``ascan_shift.sdc``      scan shift mode
+=======================  ===============================================================
 
-Each Liberty view was written in a session with only its own corner loaded.
-The views leave out the block's internal path exceptions that use
-``-through`` or ``-to``, so they can be slightly pessimistic. The SPEF is the
-flow's extraction at nominal RC. Sign-off extracts every corner again, with
-1.12 and 0.88 times the capacitance at the slow and fast corners, so use the
-Liberty views, not the netlist with this SPEF, for the chip's timing. No
+Each Liberty view was written in a session with only its own corner loaded,
+on the parasitics that sign-off extracted for that corner, which are the
+SPEFs handed off (1.12 and 0.88 times the nominal capacitance at the slow and
+fast corners). The views leave out the block's internal path exceptions that
+use ``-through`` or ``-to``, so they can be slightly pessimistic. No
 chip-level run has read these views yet.
 
 Outline and pins
@@ -124,7 +123,7 @@ ports                                       budget                clock
 ==========================================  ====================  ==========================
 
 Inputs were timed as driven by ``sg13g2_buf_2``. Clock to ``bin_valid`` is
-1.93 ns at the slow corner, 1.24 ns at the typical and 0.83 ns at the fast,
+2.06 ns at the slow corner, 1.29 ns at the typical and 0.86 ns at the fast,
 at the smallest load of the Liberty tables.
 
 Resets

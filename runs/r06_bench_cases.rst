@@ -62,6 +62,28 @@ latency of 2,111 (8.333 ns) and 2,112 (8.0 ns). The twelve runs took 16.0 s
 in Verilator, against 13.3 s in the whole run of r04. The other checks of r04
 and r05 read no bench file and were not run again.
 
+Hand-off views on sign-off's parasitics
+---------------------------------------
+
+The Liberty views of r04 and r05 were timed on the flow's extraction, which
+is nominal. They are now timed on sign-off's SPEF of each corner, and those
+SPEFs are handed off in place of the nominal one (``make handoff`` and
+``make handoff-eco`` on the files of this record's last commit). Clock to
+``bin_valid`` at the smallest load of the tables:
+
+==========  ===============  ==================
+corner      nominal (ns)     sign-off's (ns)
+==========  ===============  ==================
+slow        1.934            2.057
+typ         1.240            1.294
+fast        0.832            0.858
+==========  ===============  ==================
+
+Both grades' views gave these figures. The two clones were run with
+``THREADS=4``, which rebuilt their layouts from synthesis (the thread count
+is an input of every layout stage), and ``final.def`` came out the same as at
+8 threads (sha256 bdf7e455). The 125 MHz round again made no edit.
+
 Not checked
 -----------
 

@@ -84,8 +84,6 @@ Open:
 * The bench tests the rule of 64 stall cycles in total over 2,176 only with
   four equal, evenly spaced stalls, and drops cam register packets only by
   their length, never by the rise of `cam_frame_valid` (see `tb/README.rst`).
-* The hand-off SPEF is the flow's nominal extraction; sign-off extracts each
-  corner again.
 
 ## Use
 
@@ -112,9 +110,10 @@ an hour, most of it in DRC.
 
 The hand-off views (`make handoff`, and `make handoff-eco` for the 125 MHz
 grade) go to `build/ascan/handoff/` and `build/ascan125/handoff/`: GDS, a LEF
-abstract, Liberty at the slow, typical and fast corners, the netlist, SPEF,
-the SDC of both modes and `SHA256SUMS`. `make eco` reads the base sign-off
-run's parasitics, so the base sign-off must have run first.
+abstract, Liberty and SPEF at the slow, typical and fast corners, the
+netlist, the SDC of both modes and `SHA256SUMS` (see
+[doc/integration.rst](doc/integration.rst)). The views and `make eco` read
+the parasitics of a sign-off run, so that run must come first.
 
 Single steps: `make synth`, `make place`, `make cts`, `make route`, `make
 gds`, `make eco`, `make picture`, `make check-floorplan`, `make clock-check`, `make
