@@ -131,8 +131,9 @@ Hand-off views
 ``make handoff`` and ``make handoff-eco`` wrote the views of both grades.
 The LEF abstract is 2,301.6 x 1,587.6 um. Clock to ``bin_valid`` in the
 Liberty views, at the smallest load, is 1.93 ns (slow), 1.24 ns (typical)
-and 0.83 ns (fast). Each view was written in a session with its corner
-alone. The 125 MHz views differ from the base's in the functional SDC (the
+and 0.83 ns (fast), on the flow's nominal extraction (r06 times the views
+on sign-off's parasitics). Each view was written in a session with its
+corner alone. The 125 MHz views differ from the base's in the functional SDC (the
 core period and its port budgets) and in a few values of the fast Liberty
 view at the fifth digit. The netlists are the same file.
 
