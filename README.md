@@ -60,12 +60,15 @@ review findings R12 to R15 (reset assertion and dropped packets, see
 The figures come from the runs of r04 and r05 on commit 98623dc, whose
 layout later commits leave unchanged (`final.def` sha256 bdf7e455). The ECO
 round of commit 5bcfceb, which starts from sign-off's parasitics, writes the
-same `final.def`.
+same `final.def`. The two runs were made in two clones side by side, with
+the commands of `make signoff`. The bench cases added since (run r06, commit
+cca53ee) passed the function checks of both configurations again.
 
 Open:
 
 * The 125 MHz grade's `frozen` check (tool row, above).
-* Sign-off's DRC notes that density rules were not run.
+* Sign-off's DRC notes that density rules were not run. The GDS has no
+  metal fill, which is left to the chip (see `doc/integration.rst`).
 * Sign-off's `rtl` check rests 324 of 28,102 compare points (the dispersion
   products) on random cycles rather than a proof. The placed netlist is
   proved equal to the RTL by the equivalence target.
