@@ -32,6 +32,8 @@ r05    5bcfceb   6          ECO 8.0 ns    +0.213    0.000    +0.065     0       
 r05    98623dc   6          sign-off 8.0  +0.213    0.000    +0.065     0         0      48,771    911,462
 r05    98623dc   6          trial 7.6 a   -0.163    -0.859   +0.085     0         0      48,862    912,289
 r05    5bcfceb   6          trial 7.6 b   -0.081    -0.151   +0.101     0         0      48,957    913,249
+r07    5e1d503   6          sign-off      +0.546    0.000    +0.065     0         0      48,771    911,462
+r07    5e1d503   6          sign-off 8.0  +0.213    0.000    +0.065     0         0      48,771    911,462
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
 Records:
@@ -55,3 +57,5 @@ Records:
   ``RESEED`` while lines are stopped, added to the bench, with the function
   checks of both configurations run again. It changed no layout, so it has
   no row.
+* ``r07_release.rst``: ``make signoff`` from a clean checkout, both grades
+  and the hand-off views in one command.

@@ -21,14 +21,15 @@ on the west edge and the bin pins on the east edge.
 
 ## Status
 
-The 120 MHz base is **signed off**: the whole sign-off run r04 ended SIGNOFF
-PASS (28 checks, both modes, slow, typical and fast corners), and the
-project's own checks passed on the same layout. The block is one flat level,
-so its timing is its flat timing.
+The 120 MHz base is **signed off**: `make signoff` from a clean checkout of
+commit 5e1d503 (run r07) ended SIGNOFF PASS for the base (29 checks, both
+modes, slow, typical and fast corners, every figure equal to those recorded
+in `runs/signoff.csv` by r04), and the project's own checks passed on the
+same layout. The block is one flat level, so its timing is its flat timing.
 
-The 125 MHz grade is **not signed off**. Its sign-off run (r05) ended SIGNOFF
-OPEN: every check passed but `frozen`, which stops with "frozen.start is the
-final layout itself" because the round made no edit. That is a fault of the
+The 125 MHz grade is **not signed off**. Its sign-off (r05, and again in
+r07) ended SIGNOFF OPEN: every check passed but `frozen`, which stops with
+"frozen.start is the final layout itself" because the round made no edit. That is a fault of the
 command and stands in `signoff/pending` as a tool row. The round's own count
 of touched cells (0) and the equal SHA-256 sums of the two DEFs stand in for
 it.
@@ -58,7 +59,8 @@ review findings R12 to R15 (reset assertion and dropped packets, see
 | DRC, LVS | no violation | 0, LVS matched | sign-off r04 and r05 |
 
 The figures come from the runs of r04 and r05 on commit 98623dc, whose
-layout later commits leave unchanged (`final.def` sha256 bdf7e455). The ECO
+layout later commits leave unchanged (`final.def` sha256 bdf7e455), and r07
+on commit 5e1d503 gave the same figures. The ECO
 round of commit 5bcfceb, which starts from sign-off's parasitics, writes the
 same `final.def`. The two runs were made in two clones side by side, with
 the commands of `make signoff`. The bench cases added since (run r06, commit
@@ -100,8 +102,8 @@ in the simulator, runs `signoff run signoff/ascan.toml --only
 lock,design,bench,coverage,mutants`, synthesizes and places the block, holds
 the placed design to the floorplan and scan targets, proves the placed
 netlist equal to the RTL, runs `signoff run --early` on the placed DEF, and
-runs the four-state and scan shift simulations. It took 6 min 30 s on a
-fresh clone of commit 72645eb.
+runs the four-state and scan shift simulations. It took 6 min 23 s on a
+fresh clone of commit 5e1d503.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 project's own checks (floorplan, clock insertion and skew over every sink,
@@ -109,7 +111,7 @@ scan shift, four-state), then the sign-off command whole on the base, and the
 clock check again on the extracted parasitics. It then runs the 125 MHz ECO
 round (`make eco`), the own checks and the sign-off command on its layout,
 and writes the hand-off views of both grades. Each sign-off run takes about
-an hour, most of it in DRC.
+an hour, most of it in DRC, and the whole target took 2 h 27 min in r07.
 
 The hand-off views (`make handoff`, and `make handoff-eco` for the 125 MHz
 grade) go to `build/ascan/handoff/` and `build/ascan125/handoff/`: GDS, a LEF
