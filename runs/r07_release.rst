@@ -14,8 +14,8 @@ ECO round with its own checks and sign-off, and both grades' hand-off views.
    SIGNOFF OPEN ascan125 (not signed off): 29 passed; open: frozen; not applicable: lock, rebuilt, levels, faults
    MAKE_SIGNOFF_EXIT=0 seconds=8844
 
-It took 2 h 27 min, of which 65 and 75 minutes went to the two DRC runs.
-Each sign-off run's ``record`` check compared its figures with
+It took 2 h 27 min. The two sign-off runs took 65 and 75 minutes, most of it
+in DRC. Each sign-off run's ``record`` check compared its figures with
 ``runs/signoff.csv`` (written by r04 and r05) and found all 18 equal, so the
 layouts and their sign-off repeat from the committed files. ``final.def`` again
 has sha256 bdf7e455. The floorplan, clock, scan shift and four-state checks
