@@ -10,6 +10,7 @@ CHECK_SIM = timeout $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps --threads 1 -
 CHECK_LAYOUT ?= $(LAYOUT_DIR)/place.def
 CHECK_NETLIST ?= $(basename $(CHECK_LAYOUT)).v
 CHECK_SPEF ?=
+CHECK_CHAINS ?=
 
 # a simulation that fails on a nonzero exit or a time-out: $(call check_simulation,name,dir,options,top)
 define check_simulation
@@ -32,7 +33,8 @@ clock-check: $(CHECK_LAYOUT)
 	  $(if $(CHECK_SPEF),--spef '$(CHECK_SPEF)') --out $(CHECK_DIR)/clock --jobs 3
 
 scan-shift: $(CHECK_LAYOUT)
-	python3 scripts/scan_shift.py prepare --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/scan
+	python3 scripts/scan_shift.py prepare --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/scan \
+	  $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS))
 	$(call check_simulation,scan-shift,$(CHECK_DIR)/scan,-nospecify,scan_shift_tb)
 	python3 scripts/scan_shift.py verdict --out $(CHECK_DIR)/scan --log $(CHECK_DIR)/scan/sim.log
 
