@@ -137,16 +137,22 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/gds.py
 eco: $(ECO_LAYOUT_DIR)/final.gds
 
 # Hand-off views of a layout: GDS, LEF, Liberty and SPEF at each corner,
-# netlist and SDC, timed on the parasitics of the layout's sign-off run.
-# $(1) is the build folder and $(2) the core period's setting.
+# netlist, SDC and scan chains, timed on the parasitics of the layout's
+# sign-off run, then read back as a chip would read them.
+# $(1) is the build folder, $(2) the core period's setting and $(3) the
+# layout's reports that go with the views.
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_FILES := ascan.gds ascan.lef $(foreach corner,$(HANDOFF_CORNERS),ascan_$(corner).lib ascan_$(corner).spef) \
-  ascan.v ascan_func.sdc ascan_shift.sdc
+  ascan.v ascan_func.sdc ascan_shift.sdc ascan_scan.txt readback.rpt
 ECO_SIGNOFF_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO_BUILD)/signoff/parasitics/$(corner).spef)
+ECO_REPORTS := $(ECO_LAYOUT_DIR)/reports/eco_figures.rpt $(ECO_LAYOUT_DIR)/reports/def_sums.txt
 
 $(ECO_SIGNOFF_SPEFS):
 	@echo "$@ is missing: run the 125 MHz sign-off first (signoff run signoff/ascan125.toml --out $(ECO_BUILD)/signoff)"
 	@false
+
+$(ECO_REPORTS): $(ECO_LAYOUT_DIR)/final.def
+	@test -s $@ || { echo "$@ is missing: the ECO round writes it with its final DEF"; false; }
 
 define handoff_views
 	VIEW_OUT=$(1)/handoff VIEW_CORNER=all VIEW_SPEF_DIR=$(1)/signoff/parasitics $(2) $(call layout_stage,flow/handoff.tcl,,$(1)/layout) 2>&1 \
@@ -155,22 +161,31 @@ define handoff_views
 	  VIEW_OUT=$(1)/handoff VIEW_CORNER=$$corner VIEW_SPEF_DIR=$(1)/signoff/parasitics $(2) $(call layout_stage,flow/handoff.tcl,,$(1)/layout) 2>&1 \
 	    | tee $(1)/logs/handoff_$$corner.log; \
 	done
-	cd $(1)/handoff && for file in $(HANDOFF_FILES); do test -s $$file; done && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+	$(if $(3),cp $(3) $(1)/handoff/)
+	rm -rf $(1)/readback
+	for step in views $(HANDOFF_CORNERS); do \
+	  VIEW_OUT=$(1)/handoff READBACK_STEP=$$step READBACK_DIR=$(1)/readback $(call layout_stage,flow/readback.tcl,,$(1)/layout) 2>&1 \
+	    | tee $(1)/logs/readback_$$step.log; \
+	done
+	python3 flow/readback.py --grade $(notdir $(1)) --parts $(1)/readback --logs $(1)/logs --out $(1)/handoff/readback.rpt
+	cd $(1)/handoff && for file in $(HANDOFF_FILES) $(notdir $(3)); do test -s $$file; done \
+	  && sha256sum $(HANDOFF_FILES) $(notdir $(3)) > SHA256SUMS
 endef
 
-HANDOFF_SCRIPTS := $(LOAD_SCRIPTS) flow/handoff.tcl
+HANDOFF_SCRIPTS := $(LOAD_SCRIPTS) flow/handoff.tcl flow/scan_chains.tcl flow/readback.tcl flow/readback.py runs/signoff.csv
 
-$(BUILD)/handoff/inputs.sha256: $(LAYOUT_DIR)/final.gds $(BASE_SPEFS) $(HANDOFF_SCRIPTS) FORCE
+$(BUILD)/handoff/inputs.sha256: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(BASE_SPEFS) $(HANDOFF_SCRIPTS) FORCE
 	$(call input_hashes,)
 
 $(BUILD)/handoff/SHA256SUMS: $(BUILD)/handoff/inputs.sha256
-	$(call handoff_views,$(BUILD),)
+	$(call handoff_views,$(BUILD),,)
 
-$(ECO_BUILD)/handoff/inputs.sha256: $(ECO_LAYOUT_DIR)/final.gds $(ECO_SIGNOFF_SPEFS) $(HANDOFF_SCRIPTS) FORCE
+$(ECO_BUILD)/handoff/inputs.sha256: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_SIGNOFF_SPEFS) $(ECO_REPORTS) \
+  $(HANDOFF_SCRIPTS) FORCE
 	$(call input_hashes,CORE_PERIOD=8.0)
 
 $(ECO_BUILD)/handoff/SHA256SUMS: $(ECO_BUILD)/handoff/inputs.sha256
-	$(call handoff_views,$(ECO_BUILD),CORE_PERIOD=8.0)
+	$(call handoff_views,$(ECO_BUILD),CORE_PERIOD=8.0,$(ECO_REPORTS))
 
 handoff: $(BUILD)/handoff/SHA256SUMS
 handoff-eco: $(ECO_BUILD)/handoff/SHA256SUMS
@@ -233,8 +248,9 @@ own-checks: $(LAYOUT_DIR)/final.gds
 	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(LAYOUT_DIR)/final.def
 
 # The whole sign-off of both grades, from the RTL to the GDS, after the
-# project's own checks, and the hand-off views. Each sign-off run takes over
-# an hour, most of it in DRC.
+# project's own checks, and the hand-off views with their scan chains
+# shifted in simulation. Each sign-off run takes over an hour, most of it
+# in DRC.
 signoff: own-checks
 	signoff run signoff/ascan.toml --out $(BUILD)/signoff
 	$(MAKE) clock-check CHECK_LAYOUT=$(LAYOUT_DIR)/final.def \
@@ -245,6 +261,10 @@ signoff: own-checks
 	$(MAKE) clock-check CHECK_LAYOUT=$(ECO_LAYOUT_DIR)/final.def \
 	  CHECK_SPEF='$(ECO_BUILD)/signoff/parasitics/{library_corner}.spef'
 	$(MAKE) handoff handoff-eco
+	$(MAKE) scan-shift CHECK_LAYOUT=$(LAYOUT_DIR)/final.def CHECK_NETLIST=$(BUILD)/handoff/ascan.v \
+	  CHECK_CHAINS=$(BUILD)/handoff/ascan_scan.txt
+	$(MAKE) scan-shift CHECK_LAYOUT=$(ECO_LAYOUT_DIR)/final.def CHECK_NETLIST=$(ECO_BUILD)/handoff/ascan.v \
+	  CHECK_CHAINS=$(ECO_BUILD)/handoff/ascan_scan.txt
 
 # timing and electrical checks alone, between layouts
 signoff-quick: $(LAYOUT_DIR)/final.gds

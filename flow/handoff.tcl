@@ -41,10 +41,24 @@ if {$view_corner ne "all"} {
   set load_from final
   set tree_built 1
   source flow/load.tcl
-  write_sdc -mode func -map_hpins $view_dir/${design}_func.sdc
-  write_sdc -mode shift -map_hpins $view_dir/${design}_shift.sdc
+
+  # The SDCs name their driving cells without a library, so that they read at
+  # every corner. As written they name the slow library, which a session of
+  # the typical or fast corner does not load.
+  foreach mode {func shift} {
+    set sdc_file $view_dir/${design}_$mode.sdc
+    write_sdc -mode $mode -map_hpins $sdc_file
+    set sdc [open $sdc_file]
+    set constraints [read $sdc]
+    close $sdc
+    set sdc [open $sdc_file w]
+    puts -nonewline $sdc [regsub -all -line {^set_driving_cell -library \S+ } $constraints {set_driving_cell }]
+    close $sdc
+  }
+
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog $view_dir/$design.v
+  source flow/scan_chains.tcl
   set signoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
   foreach {corner library_corner} $signoff_corners {
     file copy -force $::env(VIEW_SPEF_DIR)/$library_corner.spef $view_dir/${design}_$corner.spef

@@ -22,6 +22,7 @@ SRAM_MODELS = [
 ]
 CLOCK_GATE_MODEL = pathlib.Path("tests/units/models/sg13g2_slgcp_1.sv")
 TESTBENCH = pathlib.Path("tests/units/scan/scan_shift_tb.sv")
+TESTBENCH_SHIFT = {"scan_en": 1, "test_mode": 1}
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
@@ -208,12 +209,53 @@ def trace_chains(netlist):
     return chains
 
 
+def read_description(path, netlist):
+    """Chains of a hand-off scan description, checked for form and against the netlist's names."""
+    shift, chains = {}, []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if words[0] == "shift" and len(words) == 3 and words[2] in ("0", "1"):
+            shift[words[1]] = int(words[2])
+        elif re.fullmatch(r"chain \d+ clock \S+ in \S+ out \S+ length \d+", " ".join(words)):
+            index, clock, scan_input, scan_output, length = words[1], words[3], words[5], words[7], words[9]
+            chains.append(dict(index=int(index), clock=clock, scan_input=scan_input, scan_output=scan_output,
+                               length=int(length), flops=[], inverted=False))
+        elif len(words) == 2 and words[0].isdigit() and chains:
+            chain = chains[-1]
+            if int(words[0]) != len(chain["flops"]) + 1:
+                raise CheckError(f"{path}:{number}: position {words[0]} out of sequence in chain {chain['index']}")
+            chain["flops"].append(words[1])
+        else:
+            raise CheckError(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
+    if shift != TESTBENCH_SHIFT:
+        raise CheckError(f"{path}: shift values {shift}, the testbench shifts with {TESTBENCH_SHIFT}")
+    if [chain["index"] for chain in chains] != list(range(len(chains))) or not chains:
+        raise CheckError(f"{path}: chains {[chain['index'] for chain in chains]} are not numbered from 0")
+    listed = set()
+    for chain in chains:
+        index = chain["index"]
+        if (chain["scan_input"], chain["scan_output"]) != (f"scan_in[{index}]", f"scan_out[{index}]"):
+            raise CheckError(f"{path}: chain {index} runs from {chain['scan_input']} to {chain['scan_output']}")
+        if chain["length"] != len(chain["flops"]):
+            raise CheckError(f"{path}: chain {index} has length {chain['length']} and lists {len(chain['flops'])} flops")
+        for flop in chain["flops"]:
+            if not SCAN_FLOP.match(netlist.masters.get(flop, "")):
+                raise CheckError(f"{path}: chain {index} lists {flop}, which is no scan flop of the netlist")
+            if flop in listed:
+                raise CheckError(f"{path}: {flop} is listed twice")
+            listed.add(flop)
+    return chains
+
+
 def prepare(args):
     out = args.out
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("chains.sv", "files.f", "chains.txt"):
+    for stale in ("chains.sv", "probe.sv", "files.f", "chains.txt"):
         (out / stale).unlink(missing_ok=True)
-    for path in [args.netlist, CELL_LIBERTY, CLOCK_GATE_MODEL, TESTBENCH] + [KIT / "sg13g2_sram/verilog" / name for name in SRAM_MODELS]:
+    inputs = [args.netlist, CELL_LIBERTY, CLOCK_GATE_MODEL, TESTBENCH] + [KIT / "sg13g2_sram/verilog" / name for name in SRAM_MODELS]
+    for path in inputs + ([args.chains] if args.chains else []):
         if not pathlib.Path(path).is_file():
             raise CheckError(f"missing input {path}")
 
@@ -225,7 +267,24 @@ def prepare(args):
         say(f"chain {chain['index']} on {chain['clock']}: {len(chain['flops'])} flops, "
             f"{'inverting' if chain['inverted'] else 'not inverting'}, "
             f"{chain['flops'][0]} to {chain['flops'][-1]}")
+    # The description, when given, sets each chain's clock, length and order,
+    # and the simulation checks them against the netlist.
+    if args.chains:
+        if any(chain["inverted"] for chain in chains):
+            raise CheckError("the order check needs chains that do not invert")
+        say(f"reading {args.chains}")
+        traced = chains
+        chains = read_description(args.chains, netlist)
+        if len(chains) != len(traced):
+            raise CheckError(f"{args.chains} describes {len(chains)} chains for {len(traced)} scan inputs")
+        for chain, netlist_chain in zip(chains, traced):
+            if chain["clock"] != netlist_chain["clock"]:
+                raise CheckError(f"chain {chain['index']} is described on {chain['clock']}, "
+                                 f"and its flops are clocked from {netlist_chain['clock']}")
+            say(f"chain {chain['index']} as described: {chain['clock']}, {chain['length']} flops")
     with open(out / "chains.txt", "w") as order:
+        if args.chains:
+            order.write(f"description {args.chains}\n")
         for chain in chains:
             order.write(f"chain {chain['index']} {chain['clock']} {len(chain['flops'])}\n")
             order.writelines(f"  {flop}\n" for flop in chain["flops"])
@@ -251,17 +310,35 @@ def prepare(args):
     lengths = ", ".join(str(len(chain["flops"])) for chain in chains)
     inverted = ", ".join("1'b1" if chain["inverted"] else "1'b0" for chain in chains)
     on_cam = ", ".join("1'b1" if chain["clock"] == "cam_clk" else "1'b0" for chain in chains)
+    longest = max(len(chain["flops"]) for chain in chains)
     (out / "chains.sv").write_text(
-        f"// Generated by scripts/scan_shift.py from {args.netlist}\n\n"
+        f"// Generated by scripts/scan_shift.py from {args.chains or args.netlist}\n\n"
         "package scan_chains;\n"
         f"  localparam int COUNT = {len(chains)};\n"
         f"  localparam int LENGTH [COUNT] = '{{{lengths}}};\n"
         f"  localparam bit INVERTED [COUNT] = '{{{inverted}}};\n"
         f"  localparam bit ON_CAM_CLK [COUNT] = '{{{on_cam}}};\n"
+        f"  localparam bit ORDER_CHECK = 1'b{1 if args.chains else 0};\n"
+        f"  localparam int MAX_LENGTH = {longest};\n"
+        f"  localparam int CODE_BITS = {longest.bit_length()};\n"
         "endpackage\n")
+
+    # Q of every described flop, by chain and position, for the order check
+    with open(out / "probe.sv", "w") as probe:
+        probe.write(f"// Generated by scripts/scan_shift.py from {args.chains or args.netlist}\n\n"
+                    "module scan_probe\n  import scan_chains::*;\n"
+                    "  (output wire [COUNT-1:0][MAX_LENGTH-1:0] state);\n\n")
+        if args.chains:
+            for chain in chains:
+                probe.writelines(f"  assign state[{chain['index']}][{position}] = scan_shift_tb.dut.\\{flop} .Q;\n"
+                                 for position, flop in enumerate(chain["flops"]))
+        else:
+            probe.write("  assign state = '0;\n")
+        probe.write("\nendmodule\n")
     files = ["+define+FUNCTIONAL"]
     files += [str(KIT / "sg13g2_sram/verilog" / name) for name in SRAM_MODELS]
-    files += [str(models), str(CLOCK_GATE_MODEL), str(args.netlist), str(out / "chains.sv"), str(TESTBENCH)]
+    files += [str(models), str(CLOCK_GATE_MODEL), str(args.netlist), str(out / "chains.sv"), str(out / "probe.sv"),
+              str(TESTBENCH)]
     (out / "files.f").write_text("\n".join(files) + "\n")
     say(f"{len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops; "
         f"simulation files in {out / 'files.f'}")
@@ -271,17 +348,29 @@ def verdict(args):
     table = (args.out / "chains.txt")
     if not table.is_file():
         raise CheckError(f"no chain table {table}: run the prepare step first")
-    expected = {}
+    expected, names, description = {}, {}, None
     for line in table.read_text().splitlines():
         match = re.match(r"chain (\d+) (\S+) (\d+)$", line)
         if match:
             expected[int(match.group(1))] = int(match.group(3))
+            names[int(match.group(1))] = []
+        elif line.startswith("description "):
+            description = line.split(None, 1)[1]
+        elif line.startswith("  ") and names:
+            names[max(names)].append(line.strip())
     try:
         lines = args.log.read_text(errors="replace").splitlines()
     except OSError as error:
         raise CheckError(f"no simulation log ({error})")
     faults = [line.strip() for line in lines
               if re.search(r"\$error|\bERROR\b|Error:|Assertion failed|SCAN SHIFT FAIL|FATAL|%Error", line, re.IGNORECASE)]
+    # Name the flops that the order check found out of place.
+    for line in lines:
+        match = re.search(r"chain (\d+): position (\d+) reads position (\S+)", line)
+        if match and description:
+            index, position = int(match.group(1)), int(match.group(2))
+            flop = names[index][position - 1] if position <= len(names.get(index, [])) else "?"
+            say(f"chain {index}: {flop}, listed at {position}, reads as position {match.group(3)}")
     if faults:
         raise CheckError(f"simulation: {faults[0]}")
     passed = {}
@@ -297,6 +386,19 @@ def verdict(args):
         if simulated != length or mismatches or bits == 0:
             raise CheckError(f"chain {index}: {simulated} flops simulated for {length}, {bits} bits, {mismatches} mismatches")
         say(f"chain {index}: {length} flops, {bits} bits out as shifted in")
+    if description:
+        ordered = {}
+        for line in lines:
+            match = re.search(r"chain (\d+): (\d+) positions read, (\d+) out of order", line)
+            if match:
+                ordered[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+        for index, length in sorted(expected.items()):
+            if index not in ordered:
+                raise CheckError(f"chain {index}: no order result in the log")
+            read, misplaced = ordered[index]
+            if read != length or misplaced:
+                raise CheckError(f"chain {index}: {read} positions read for {length}, {misplaced} out of order")
+            say(f"chain {index}: every flop at its position in {description}")
     closing = [line.strip() for line in lines if line.strip()]
     if not closing or closing[-1] != "SCAN SHIFT PASS":
         raise CheckError(f"no closing pass line (last: {closing[-1] if closing else 'empty log'})")
@@ -309,6 +411,7 @@ def main():
     parser.add_argument("--netlist", type=pathlib.Path, default=pathlib.Path("build/ascan/layout/place.v"))
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/scripts/scan"))
     parser.add_argument("--log", type=pathlib.Path, help="simulation log, for the verdict")
+    parser.add_argument("--chains", type=pathlib.Path, help="hand-off scan description to check the order against")
     args = parser.parse_args()
     try:
         if args.step == "prepare":

@@ -18,6 +18,7 @@ module scan_shift_tb;
   logic        bin_valid;
   logic [COUNT-1:0] finished = '0;
   int failed_chains = 0;
+  wire [COUNT-1:0][MAX_LENGTH-1:0] flop_state;
 
   // Both resets are held off, and test mode hands them to the ports.
   ascan dut (
@@ -38,6 +39,8 @@ module scan_shift_tb;
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
+
+  scan_probe probe (.state(flop_state));
 
   // shift clocks, the camera clock a quarter period behind
   always #(PERIOD / 2) core_clk = ~core_clk;
@@ -87,6 +90,37 @@ module scan_shift_tb;
         failed_chains++;
         $error("chain %0d does not shift", chain);
       end
+
+      // Shift one bit of each position's number per pass, so that after
+      // CODE_BITS passes every flop has read back the position it holds.
+      if (ORDER_CHECK) begin
+        logic [CODE_BITS-1:0] read_position [MAX_LENGTH];
+        int misplaced;
+        misplaced = 0;
+        for (int pass = 0; pass < CODE_BITS; pass++) begin
+          for (int shift = 1; shift <= LENGTH[chain]; shift++) begin
+            scan_in[chain] = ((LENGTH[chain] - shift + 1) >> pass) & 1;
+            @(posedge clock);
+            #(STROBE);
+          end
+          for (int position = 1; position <= LENGTH[chain]; position++) begin
+            read_position[position - 1][pass] = flop_state[chain][position - 1];
+          end
+        end
+        for (int position = 1; position <= LENGTH[chain]; position++) begin
+          if (read_position[position - 1] !== CODE_BITS'(position)) begin
+            misplaced++;
+            if (misplaced <= 5) begin
+              $display("chain %0d: position %0d reads position %0d", chain, position, read_position[position - 1]);
+            end
+          end
+        end
+        $display("chain %0d: %0d positions read, %0d out of order", chain, LENGTH[chain], misplaced);
+        if (misplaced != 0) begin
+          failed_chains++;
+          $error("chain %0d is not in the described order", chain);
+        end
+      end
       finished[chain] = 1'b1;
     end
   end
@@ -98,11 +132,12 @@ module scan_shift_tb;
     for (int chain = 0; chain < COUNT; chain++) begin
       if (LENGTH[chain] > longest) longest = LENGTH[chain];
     end
-    $display("shifting %0d chains, longest %0d flops, at %0.1f ns", COUNT, longest, PERIOD);
+    $display("shifting %0d chains, longest %0d flops, at %0.1f ns%s", COUNT, longest, PERIOD,
+             ORDER_CHECK ? ", then checking the described order" : "");
     fork
       wait (&finished);
       begin
-        #((longest + PATTERN_LENGTH + 10) * PERIOD);
+        #(((ORDER_CHECK ? CODE_BITS + 1 : 1) * longest + PATTERN_LENGTH + 10) * PERIOD);
         $display("SCAN SHIFT FAIL: watchdog, chains done %b", finished);
         $fatal(1, "watchdog");
       end
