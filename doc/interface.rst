@@ -76,6 +76,16 @@ with the new configuration. You will see the state as lines missing from the
 bins. A cam reset leaves this state, and a packet cut by a cam reset does not
 enter it, so resend such a packet after the reset.
 
+A burst that starts as a packet stays a packet if ``cam_frame_valid`` rises
+during it, and every word up to the fall of ``cam_line_valid`` belongs to it.
+Such a packet is dropped whatever its target, so a cam register packet cut in
+this way writes none of its registers, and a ``RESEED`` or ``RESUME`` in it
+has no effect. The frame that rises counts its tags from 0 at its first line
+burst, as usual, but every line of it is dropped at the writer, because the
+``RESUME`` that ends the state can only come in a packet after the frame.
+A rise of ``cam_frame_valid`` in the cycle after the packet's last word does
+not cut the packet.
+
 Bins
 ----
 
