@@ -1,5 +1,6 @@
 # A-scan reference model
 
+import copy
 import math
 from fractions import Fraction
 
@@ -406,9 +407,21 @@ class AscanModel:
         # a packet cut by a rise of cam_frame_valid, or one that found no free half
         self.halted = True
 
-    def packet(self, words):
+    def packet(self, words, frame_rise_at=None):
+        # frame_rise_at: index of the word with which cam_frame_valid rises, or len(words) for a rise
+        # in the cycle after the last word, which does not cut the packet
         if not words:
             return False
+        if frame_rise_at is not None and frame_rise_at < len(words):
+            self.packet_dropped()
+            self.frame_start()
+            return False
+        applied = self.apply_packet(words)
+        if frame_rise_at is not None:
+            self.frame_start()
+        return applied
+
+    def apply_packet(self, words):
         words = [w & MASK24 for w in words]
         target = words[0] >> 22
         address = (words[0] >> 9) & 511
@@ -442,6 +455,14 @@ class AscanModel:
                 low, middle, high = data[3 * i:3 * i + 3]
                 table[address + i] = low | middle << 24 | (high & 0xffff) << 48
         return True
+
+    # outcomes that the interface leaves open are followed on copies
+    def fork(self):
+        return copy.deepcopy(self)
+
+    def state(self):
+        return (self.bg, self.phase_table, self.disp_table, self.cam, self.core, self.seeding, self.halted,
+                self.tag)
 
     def registers(self):
         core = self.core

@@ -46,9 +46,13 @@ OP_CORE_RESET = 6
 OP_READY = 7
 OP_DROPS = 8
 OP_START = 9
+OP_STALL = 10
 
-# start option: the spacing is the full rate plus a signed offset
+# start options: the spacing is the full rate plus a signed offset, and the bench reports the
+# bin_ready low total before the start, or fails it over the allowed total
 START_FULL_RATE = 1 << 23
+START_REPORT = 1 << 31
+START_CHECK = 1 << 30
 
 # word option: cam_frame_valid rises with the word
 WORD_FRAME_HIGH = 3
@@ -62,6 +66,8 @@ MUST_DROP = 2
 STEADY = 4
 TIMED = 8
 HAS_ALT = 16
+OUTCOME = 32
+GROUP_SHIFT = 48
 
 # bin_ready modes
 READY_HIGH = 0
@@ -88,6 +94,9 @@ TAIL_STALL_DROPPED = 300
 # The interface allows bin_ready low for 64 core cycles in total over the 2,176 before a start.
 STALL_WINDOW = 2 * START_CORE_PERIODS
 STALL_ALLOWED = 64
+
+# Scheduled stalls keep this many core cycles clear of both ends of that window.
+STALL_MARGIN = 3
 
 # Resets pass a three-stage synchronizer in functional mode, so hold each for four cycles or more.
 MIN_RESET_CYCLES = 4
@@ -219,6 +228,7 @@ class Run:
         self.library = library
         self.rng = random.Random(seed)
         self.model = model.AscanModel()
+        self.core_period_ps = core_period_ps
         self.ops = []
         self.entries = []
         self.slots = []
@@ -231,7 +241,15 @@ class Run:
         self.history = []
         self.min_drops = 0
         self.ready_low = []
+        self.stall_times = []
         self.last_result = None
+
+        # After a packet that may be dropped, the model follows the kept outcome, and copies follow
+        # the dropped one and the table from before the packet, until the resent packet and RESUME.
+        self.dropped_model = None
+        self.before_model = None
+        self.group = 0
+        self.groups = 0
 
     # stimulus
     def emit(self, op, a=0, b=0, cycles=0):
@@ -242,13 +260,14 @@ class Run:
         if cycles > 0:
             self.emit(OP_IDLE, b=cycles, cycles=cycles)
 
-    def wait_start(self, period=None, offset=0):
+    def wait_start(self, period=None, offset=0, stall_rule=0):
         # A spacing of None is the full rate, which the bench takes from its own core period.
         elapsed = self.cycle - self.burst_start
         if period is None:
-            self.emit(OP_START, a=START_FULL_RATE | (offset & 0x7fffff), b=elapsed,
+            self.emit(OP_START, a=START_FULL_RATE | (offset & 0x7fffff), b=elapsed | stall_rule,
                       cycles=max(0, self.spacing + offset - elapsed))
         else:
+            assert not stall_rule
             self.idle(period - elapsed)
         self.burst_start = self.cycle
 
@@ -270,32 +289,83 @@ class Run:
         for pulse in range(count):
             start = self.cycle + (delay + pulse * spacing) // 2
             self.ready_low.append((start, start + low // 2))
+            first = self.core_time(self.cycle) + delay + pulse * spacing
+            self.stall_times.append((first, first + low))
+
+    # scheduled bin_ready stalls, in core cycles
+    def core_time(self, cycle):
+        return cycle * CAM_PERIOD_PS / self.core_period_ps
+
+    def start_window(self):
+        # the first and last core cycle, counted from the last start, in which a stall lies in the
+        # window before the next start at the full rate
+        start = self.core_time(2 * self.spacing + 1)
+        return math.ceil(start - STALL_WINDOW) + STALL_MARGIN, math.floor(start) - STALL_MARGIN
+
+    def stall(self, delay, core_cycles):
+        assert 0 <= delay < 1 << 24 and core_cycles > 0
+        self.emit(OP_STALL, a=delay, b=core_cycles)
+        start = self.core_time(self.cycle) + delay
+        assert not self.stall_times or start >= self.stall_times[-1][0]
+        self.stall_times.append((start, start + core_cycles))
+        self.ready_low.append((self.cycle + delay // 2, self.cycle + (delay + core_cycles) // 2))
+
+    def stalled_before(self, cycle):
+        # bin_ready low core cycles in the window before a start, whose first word comes a cycle later
+        end = self.core_time(cycle + 1)
+        begin = end - STALL_WINDOW
+        return sum(max(0.0, min(last, end) - max(first, begin)) for first, last in self.stall_times)
 
     def add_slot(self, values):
         self.slots.append(values)
         return len(self.slots) - 1
 
     # packets
-    def packet(self, words, frame_rise_at=None, period=None, offset=0, dropped=False):
-        # dropped: the packet finds no free half, which the case forces by its timing
+    def packet(self, words, frame_rise_at=None, period=None, offset=0, kept=True, stall_rule=0):
+        # With kept False the packet finds no free half, which the case forces by its timing, and with
+        # None it may or may not. A frame_rise_at of len(words) raises cam_frame_valid in the cycle
+        # after the last word.
         assert not self.frame
-        self.wait_start(period, offset)
+        self.wait_start(period, offset, stall_rule)
         for index, word in enumerate(words):
             option = WORD_FRAME_HIGH if index == frame_rise_at else 0
             self.emit(OP_WORD, a=word, b=option, cycles=1)
-        self.idle(1)
+        if frame_rise_at == len(words):
+            self.set_frame(1)
+        else:
+            self.idle(1)
         if frame_rise_at is not None:
             self.frame = True
             self.tag = 0
+
+        for copy_model in self.open_models():
+            copy_model.packet(words, frame_rise_at)
+        if kept is None:
+            assert self.dropped_model is None and frame_rise_at is None
+            self.before_model = self.model.fork()
+            self.dropped_model = self.model.fork()
+            self.dropped_model.packet_dropped()
+            self.group = self.groups
+            self.groups += 1
+        if kept is False:
             self.model.packet_dropped()
-        elif dropped:
-            self.model.packet_dropped()
-        else:
+        elif kept is None:
             self.model.packet(words)
+        else:
+            self.model.packet(words, frame_rise_at)
+
+    def open_models(self):
+        return [m for m in (self.dropped_model, self.before_model) if m is not None]
 
     def resume(self):
         self.packet(model.register_packets(model.TARGET_CAM, 1, [2])[0])
         assert not self.model.halted
+
+        # the outcomes of a packet that may have been dropped meet again
+        if self.dropped_model is not None:
+            assert self.dropped_model.state() == self.model.state() == self.before_model.state()
+            self.dropped_model = None
+            self.before_model = None
 
     def configure(self, config, tables=True, period=None):
         self.packet(model.register_packets(model.TARGET_CAM, 0, [config.bg_step])[0], period=period)
@@ -333,6 +403,10 @@ class Run:
         words = [self.library[index][q % PAIRS] for q in range(count)]
         counted = words[:cut] if cut is not None else words
         entry = {'tag': self.tag, 'flags': flags, 'slot': NO_SLOT, 'alt': NO_SLOT, 'start': self.cycle}
+
+        # a start past the stall limit may find no free half
+        if self.stalled_before(self.cycle) > STALL_ALLOWED:
+            entry['flags'] |= MAY_DROP
         option = LINE_FRAME_RISE if frame_rise else 0
         self.emit(OP_LINE, a=index | option, b=count | (cut or 0) << 16 | int(hold) << 31,
                   cycles=count + (0 if hold else 1))
@@ -352,8 +426,22 @@ class Run:
                 entry['slot'] = self.add_slot(result['values'])
                 self.history = (self.history + [(entry, snapshot, counted)])[-6:]
                 self.last_result = result
+            if self.dropped_model is not None:
+                self.outcome_line(entry, result, counted)
         self.entries.append(entry)
         return entry
+
+    def outcome_line(self, entry, result, counted):
+        # The line runs only if the packet was kept. The table from before the packet is its
+        # alternative, which tells a packet dropped without stopping the lines from a mixed table.
+        assert self.dropped_model.line(counted) is None
+        before = self.before_model.line(counted)
+        if result is None:
+            return
+        assert before is not None and before['values'] != result['values']
+        entry['flags'] |= OUTCOME | HAS_ALT
+        entry['group'] = self.group
+        entry['alt'] = self.add_slot(before['values'])
 
     def lines(self, count, flags=0, period=None):
         return [self.line(flags=flags, period=period) for _ in range(count)]
@@ -376,12 +464,13 @@ class Run:
             entry['flags'] |= MAY_DROP | HAS_ALT
             entry['alt'] = self.add_slot(snapshot.line(counted)['values'])
         self.history = []
+        assert self.dropped_model is None
         options = (BYPASS if bypass else 0) | (TIMED_START if timed else 0)
         self.emit(OP_CORE_RESET, b=core_cycles | options)
         self.model.core_reset()
 
     def cam_reset(self, cam_cycles=6, keep_levels=False):
-        assert cam_cycles >= MIN_RESET_CYCLES
+        assert cam_cycles >= MIN_RESET_CYCLES and self.dropped_model is None
         self.emit(OP_CAM_RESET, b=cam_cycles | (KEEP_LEVELS if keep_levels else 0), cycles=cam_cycles + 1)
         self.model.cam_reset()
         self.history = []
@@ -413,7 +502,7 @@ class Run:
         assert len(self.ops) <= STIM_DEPTH, (self.name, len(self.ops))
         assert len(self.entries) < ENTRY_DEPTH, (self.name, len(self.entries))
         assert len(self.slots) <= SLOT_DEPTH, (self.name, len(self.slots))
-        assert not self.model.halted, self.name
+        assert not self.model.halted and self.dropped_model is None, self.name
         note = f'// Generated by {COMMAND}; do not edit.\n'
         with open(os.path.join(folder, f'{self.name}_stim.hex'), 'w') as file:
             file.write(note)
@@ -421,9 +510,10 @@ class Run:
             file.writelines(f'{op:016x}\n' for op in self.ops)
         with open(os.path.join(folder, f'{self.name}_lines.hex'), 'w') as file:
             file.write(note)
-            file.write('// flags, tag, slot, alternative slot\n')
+            file.write('// flags, outcome group, tag, slot, alternative slot\n')
             for entry in self.entries:
-                word = entry['flags'] << 56 | entry['tag'] << 32 | entry['slot'] << 16 | entry['alt']
+                word = (entry['flags'] << 56 | entry.get('group', 0) << GROUP_SHIFT | entry['tag'] << 32
+                        | entry['slot'] << 16 | entry['alt'])
                 file.write(f'{word:016x}\n')
             file.write(f'{END_ENTRY:016x}\n')
         with open(os.path.join(folder, f'{self.name}_bins.hex'), 'w') as file:
@@ -494,7 +584,7 @@ def frame_tail(run, stall, kept, delay=None, offset=0, dispersion=(-3.5, 1.5)):
     run.ready(READY_LOW, stall, delay=delay)
     run.line(period=0)
     run.frame_end()
-    tail_packet(run, disp_quarter(dispersion), kept, offset)
+    tail_packet(run, disp_quarter(dispersion), kept, offset, stall_rule(kept))
 
 
 def frame_tail_split(run, pieces, low, kept, dispersion):
@@ -510,26 +600,158 @@ def frame_tail_split(run, pieces, low, kept, dispersion):
     run.line(period=0)
     run.line()
     run.frame_end()
-    tail_packet(run, disp_quarter(dispersion), kept)
+    tail_packet(run, disp_quarter(dispersion), kept, stall_rule=stall_rule(kept))
 
 
-def tail_packet(run, words, kept, offset=0):
-    # With kept None the packet may be dropped, and the next frame's lines with it. A later frame
-    # would reuse their tags, so such a case ends its run.
-    run.packet(words, offset=offset, dropped=kept is False)
+def tail_packet(run, words, kept, offset=0, stall_rule=0):
+    # With kept None the packet may be dropped, and the next frame's lines with it.
+    run.packet(words, offset=offset, kept=kept, stall_rule=stall_rule)
 
     # the next frame shows whether the packet was applied
     run.frame_start()
-    for entry in run.lines(3, flags=MAY_DROP if kept is None else 0):
+    for entry in run.lines(3):
         assert bool(entry['flags'] & MUST_DROP) == (kept is False)
     run.frame_end()
-    if not kept:
-        run.packet(words)
-        run.resume()
-    if kept is False:
-        run.frame_start()
-        run.lines(3)
-        run.frame_end()
+    if kept:
+        return
+    run.packet(words)
+    run.resume()
+    run.frame_start()
+    if kept is None:
+        skip_tags(run, 3)
+    run.lines(3)
+    run.frame_end()
+
+
+def skip_tags(run, count):
+    # Short lines take the tags of a frame whose lines may all have been dropped, so that the lines
+    # after them can't be taken for those.
+    for _ in range(count):
+        run.line(count=1)
+
+
+def stall_tail(run, stalls, words, kept):
+    # The last two lines of a frame and a table packet at the full rate, with bin_ready stalls given
+    # as (delay, core cycles) from the start of the line before the last, which opens the window of
+    # 2,176 core cycles before the packet.
+    run.frame_start()
+    run.lines(2)
+    run.wait_start()
+    for delay, core_cycles in stalls:
+        run.stall(delay, core_cycles)
+    run.line(period=0)
+    run.line()
+    run.frame_end()
+    total = sum(core_cycles for _, core_cycles in stalls)
+    assert (total <= STALL_ALLOWED) == bool(kept)
+    tail_packet(run, words, kept, stall_rule=stall_rule(kept))
+
+
+def stall_rule(kept):
+    # the bench reports the stalls before a packet, and fails them over the limit where it must be kept
+    return START_REPORT | (START_CHECK if kept else 0)
+
+
+def table_packet(run, kind):
+    # the whole PHASE table or a DISP quarter, unlike the one loaded
+    if kind == 'phase':
+        name = 'linear' if run.model.phase_table == PHASE_TABLES['sinc'](model.TAPS) else 'sinc'
+        return model.table_packets(model.TARGET_PHASE, PHASE_TABLES[name](model.TAPS))[0]
+    dispersion = (run.rng.uniform(-4.0, 4.0), run.rng.uniform(-2.0, 2.0))
+    return disp_quarter(dispersion, run.rng.randrange(4))
+
+
+def stall_at_end(run, core_cycles):
+    first, last = run.start_window()
+    return [(last - core_cycles, core_cycles)]
+
+
+def stall_singles(run, count):
+    first, last = run.start_window()
+    return [(first + number * (last - first - 1) // (count - 1), 1) for number in range(count)]
+
+
+def stall_random(run, total):
+    # The total in 2 to 24 stalls of random length, at random places within a random part of the
+    # window. Half of the parts end with the window, where a stall delays the packet's half most.
+    rng = run.rng
+    first, last = run.start_window()
+    pieces = rng.randrange(2, 25)
+    cuts = sorted(rng.sample(range(1, total), pieces - 1))
+    lengths = [end - begin for begin, end in zip([0] + cuts, cuts + [total])]
+    span = rng.randrange(total + 2 * pieces, last - first + 1)
+    delay = last - span if rng.random() < 0.5 else rng.randrange(first, last - span + 1)
+
+    # at least one cycle between stalls
+    free = span - total - (pieces - 1)
+    marks = sorted(rng.randrange(free + 1) for _ in range(pieces))
+    gaps = [end - begin for begin, end in zip([0] + marks, marks + [free])]
+    delay += gaps[0]
+    stalls = []
+    for length, gap in zip(lengths, gaps[1:]):
+        stalls.append((delay, length))
+        delay += length + 1 + gap
+    assert stalls[-1][0] + stalls[-1][1] <= last
+    return stalls
+
+
+def stalls_within_limit(run, randoms):
+    # uneven stalls of up to 64 core cycles in total before end-of-frame table packets
+    stall_tail(run, stall_at_end(run, STALL_ALLOWED), table_packet(run, 'disp'), kept=True)
+    stall_tail(run, stall_singles(run, STALL_ALLOWED), table_packet(run, 'phase'), kept=True)
+    for number in range(randoms):
+        total = STALL_ALLOWED if number % 2 == 0 else run.rng.randrange(24, STALL_ALLOWED)
+        words = table_packet(run, ('phase', 'disp')[number % 2])
+        stall_tail(run, stall_random(run, total), words, kept=True)
+
+
+def stalls_over_limit(run, clearly):
+    # past the limit the packet may be dropped, and with it the lines until RESUME
+    stall_tail(run, stall_at_end(run, STALL_ALLOWED + 1), table_packet(run, 'disp'), kept=None)
+    stall_tail(run, stall_singles(run, STALL_ALLOWED + 1), table_packet(run, 'phase'), kept=None)
+    if clearly:
+        stall_tail(run, stall_random(run, run.rng.randrange(65, 97)), table_packet(run, 'disp'), kept=None)
+        stall_tail(run, stall_at_end(run, 2 * STALL_ALLOWED), table_packet(run, 'phase'), kept=None)
+        stall_tail(run, stall_random(run, 400), table_packet(run, 'disp'), kept=None)
+        stall_tail(run, stall_at_end(run, 300), table_packet(run, 'phase'), kept=None)
+
+
+def cut_cam_packets(run, config):
+    # A cam register packet cut by the rise of cam_frame_valid writes none of BG_STEP, RESEED and
+    # RESUME, and every line of the frame that rises is dropped.
+    step = run.model.cam['BG_STEP']
+    run.packet(model.register_packets(model.TARGET_CAM, 0, [200, 3])[0], frame_rise_at=1)
+    run.idle(8)
+    for entry in run.lines(2):
+        assert entry['flags'] & MUST_DROP
+    run.frame_end()
+
+    # RESUME alone, cut by a rise with its last word
+    run.packet(model.register_packets(model.TARGET_CAM, 1, [2])[0], frame_rise_at=1)
+    run.idle(8)
+    for entry in run.lines(2):
+        assert entry['flags'] & MUST_DROP
+    run.frame_end()
+
+    # the core registers and RESUME bring the lines back, on the old BG_STEP and without a reseed
+    run.packet(model.register_packets(model.TARGET_CORE, 0, core_words(config.cubic, config.zero_bins,
+                                                                       config.mean_enable))[0])
+    run.resume()
+    assert run.model.cam['BG_STEP'] == step
+    run.frame_start()
+    run.line()
+    assert not run.last_result['seeded']
+    run.lines(2)
+    run.frame_end()
+
+    # A rise in the cycle after the last word keeps the packet, so the first line seeds the
+    # background and the next ones step it by 12.
+    words = model.register_packets(model.TARGET_CAM, 0, [12, 1])[0]
+    run.packet(words, frame_rise_at=len(words))
+    run.line()
+    assert run.last_result['seeded'] and run.model.cam['BG_STEP'] == 12
+    run.lines(2)
+    run.frame_end()
 
 
 def packets(run):
@@ -601,6 +823,7 @@ def packets(run):
 
     # a packet cut by the rise of cam_frame_valid is dropped
     dropped_packet(run, [model.header(model.TARGET_CORE, 8, 2), 40, 0], configs[5], frame_rise_at=2)
+    cut_cam_packets(run, Config(zero_bins=15, mean_enable=0, cubic=(2.5, 0.985, 1.0e-5, 0.0)))
 
     # a cam reset also leaves the dropped-packet state
     run.packet([model.header(model.TARGET_CORE, 8, 2), 50, 1, 7])
@@ -879,6 +1102,7 @@ def stalls(run):
     run.lines(12)
     run.mark_stall_drops(windows=run.ready_low[-1:])
     run.frame_end()
+    stalls_within_limit(run, 4)
     run.end()
 
 
@@ -906,6 +1130,7 @@ def stall_long(run):
     run.mark_stall_drops(before=0)
     run.min_drops = 3
     run.frame_end()
+    stalls_over_limit(run, clearly=True)
     run.end()
 
 
@@ -1008,10 +1233,12 @@ def grade125(run):
     frame_tail(run, TAIL_STALL_KEPT, kept=True)
     frame_tail_split(run, 4, STALL_ALLOWED // 4, kept=True, dispersion=(-1.0, 2.0))
     frame_tail(run, TAIL_STALL_DROPPED, kept=False, dispersion=(2.5, -1.0))
+    stalls_within_limit(run, 2)
 
-    # Four stalls just over the allowed total, for which the interface promises nothing, so the
-    # packet and the next frame may be dropped. This case must end the run.
+    # Stalls just over the allowed total, for which the interface promises nothing, so the packet
+    # and the next frame may be dropped.
     frame_tail_split(run, 4, STALL_ALLOWED // 4 + 1, kept=None, dispersion=(1.5, -0.5))
+    stalls_over_limit(run, clearly=False)
     run.end()
 
 

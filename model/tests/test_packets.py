@@ -185,3 +185,75 @@ def test_halted_line_updates_background():
     assert model.line(pairs) is None
     _, expected = am.background_line(before, pairs, 4, False)
     assert model.bg == expected and model.tag == 2
+
+
+# packets cut by the rise of cam_frame_valid
+def test_cam_packet_cut_by_frame_rise_writes_nothing():
+    rng = random.Random(26)
+    model = loaded_model()
+    model.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])
+    assert not model.seeding and not model.halted
+    words = am.register_packets(am.TARGET_CAM, 0, [200, 3])[0]
+    for rise in (1, len(words) - 1):
+        cut = model.fork()
+        cut.line([0] * am.PAIRS)
+        assert cut.tag == 2
+        assert not cut.packet(words, frame_rise_at=rise)
+        assert cut.halted and not cut.seeding and cut.cam['BG_STEP'] == 4 and cut.tag == 0
+
+        # the frame's lines update the background with the old step and are dropped
+        before = list(cut.bg)
+        pairs = [rng.randrange(1 << 24) for _ in range(am.PAIRS)]
+        assert cut.line(pairs) is None
+        _, expected = am.background_line(before, pairs, 4, False)
+        assert cut.bg == expected and cut.tag == 1
+
+
+def test_cut_resume_leaves_lines_stopped():
+    model = loaded_model()
+    model.packet_dropped()
+    assert not model.packet(am.register_packets(am.TARGET_CAM, 1, [2])[0], frame_rise_at=1)
+    assert model.halted and model.line([0] * am.PAIRS) is None
+    assert model.packet(resume_packet())
+    assert model.line([0] * am.PAIRS) is not None
+
+
+def test_every_target_cut_by_frame_rise_is_dropped():
+    for words in (am.register_packets(am.TARGET_CORE, 8, [40, 0])[0],
+                  am.table_packets(am.TARGET_PHASE, am.make_phase_table(am.TAPS))[0],
+                  am.table_packets(am.TARGET_DISP, am.make_disp_table(1.0, 0.0))[0]):
+        model = loaded_model()
+        before = model.state()
+        assert not model.packet(words, frame_rise_at=len(words) - 1)
+        assert model.halted
+        assert model.state()[:6] == before[:6]
+
+
+def test_frame_rise_after_last_word_keeps_packet():
+    model = loaded_model()
+    model.packet_dropped()
+    model.line([0] * am.PAIRS)
+    words = am.register_packets(am.TARGET_CAM, 0, [12, 3])[0]
+    assert model.packet(words, frame_rise_at=len(words))
+    assert not model.halted and model.seeding and model.cam['BG_STEP'] == 12 and model.tag == 0
+    result = model.line([0] * am.PAIRS)
+    assert result['seeded'] and result['tag'] == 0
+
+
+# outcomes left open by the interface
+def test_fork_follows_kept_and_dropped_packet():
+    rng = random.Random(27)
+    kept = loaded_model()
+    kept.line([rng.randrange(1 << 24) for _ in range(am.PAIRS)])
+    dropped = kept.fork()
+    words = am.table_packets(am.TARGET_DISP, am.make_disp_table(2.0, -1.0))[1]
+    assert kept.packet(words)
+    dropped.packet_dropped()
+    assert kept.disp_table != dropped.disp_table and not kept.halted
+
+    # the dropped side loses its lines, and both agree again after the resent packet and RESUME
+    pairs = [rng.randrange(1 << 24) for _ in range(am.PAIRS)]
+    assert kept.line(pairs) is not None and dropped.line(pairs) is None
+    for model in (kept, dropped):
+        assert model.packet(words) and model.packet(resume_packet())
+    assert kept.state() == dropped.state()
