@@ -90,6 +90,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# reset order at every SRAM port, with the reset unit bench
+[[extra_bench]]
+top = "reset_tb"
+files = ["tests/units/reset/sram_pin_check.sv", "tests/units/reset/reset_tb.sv"]
+plusargs = ["+resets=20"]
+
 # coverage exclusions
 [[coverage.exclude]]
 module = "fft_twiddle"

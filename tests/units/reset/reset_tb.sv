@@ -23,6 +23,8 @@ module reset_tb;
   localparam int AT_BANK_READ  = 1;
   localparam int AT_DISP_LOAD  = 2;
   localparam int AT_ANY_TIME   = 3;
+  localparam int AT_LINE_READ  = 4;
+  localparam int CORE_KINDS    = 5;
 
   // cam reset kinds and bursts
   localparam int AT_LINE_WRITE   = 0;
@@ -68,15 +70,18 @@ module reset_tb;
     .scan_out        (scan_out)
   );
 
-  real period_ns = 8.333;
-  int  seed = 1;
-  int  passed = 0;
-  int  failed = 0;
+  real   period_ns = 8.333;
+  int    seed = 1;
+  int    resets = RESETS;
+  int    passed = 0;
+  int    failed = 0;
 
   // give each process its own stream from the run's seed
   function automatic void seed_process(int stream);
+    process own;
     void'($value$plusargs("seed=%d", seed));
-    process::self().srandom(seed * 7919 + stream);
+    own = process::self();
+    own.srandom(seed * 7919 + stream);
   endfunction
 
   function automatic void pass(string message);
@@ -130,31 +135,24 @@ module reset_tb;
     while (near_edge($realtime)) #(0.37);
   endtask
 
-  // memory activity seen at the pins
-  realtime core_edge = 0.0;
-  realtime cam_edge = 0.0;
-  realtime phase_write = -1000.0;
-  realtime disp_write = -1000.0;
-  realtime bank_read = -1000.0;
-  realtime bank_write = -1000.0;
+  // Memory activity at the pins, from the pin checkers. A port's enable and
+  // its latest edge are recorded together, so they agree whenever they are read.
+  function automatic bit written_at_last_edge(string name);
+    return wen_edge[name] == edge_last[name];
+  endfunction
 
-  always @(posedge core_clk) begin
-    core_edge = $realtime;
-    if (dut.u_interpolator.u_phase.u_macro.A_WEN === 1'b1) phase_write = $realtime;
-    if (dut.u_dispersion.u_disp.u_macro.A_WEN === 1'b1) disp_write = $realtime;
-    if (dut.g_bank[0].u_bank.u_macro.B_MEN === 1'b1 || dut.g_bank[1].u_bank.u_macro.B_MEN === 1'b1 ||
-        dut.g_bank[2].u_bank.u_macro.B_MEN === 1'b1 || dut.g_bank[3].u_bank.u_macro.B_MEN === 1'b1) begin
-      bank_read = $realtime;
-    end
-  end
+  function automatic bit read_at_last_edge(string name);
+    return ren_edge[name] == edge_last[name];
+  endfunction
 
-  always @(posedge cam_clk) begin
-    cam_edge = $realtime;
-    if (dut.g_bank[0].u_bank.u_macro.A_MEN === 1'b1 || dut.g_bank[1].u_bank.u_macro.A_MEN === 1'b1 ||
-        dut.g_bank[2].u_bank.u_macro.A_MEN === 1'b1 || dut.g_bank[3].u_bank.u_macro.A_MEN === 1'b1) begin
-      bank_write = $realtime;
+  function automatic bit bank_enabled_at_last_edge(string port);
+    string name;
+    for (int bank = 0; bank < 4; bank++) begin
+      name = $sformatf("BANK%0d port %s", bank, port);
+      if (men_edge[name] == edge_last[name]) return 1'b1;
     end
-  end
+    return 1'b0;
+  endfunction
 
   // camera traffic
   int  burst_kind = BURST_NONE;
@@ -258,25 +256,26 @@ module reset_tb;
       AT_PHASE_LOAD: return "at a PHASE load";
       AT_BANK_READ:  return "at bank reads";
       AT_DISP_LOAD:  return "at a DISP load";
+      AT_LINE_READ:  return "at line reads";
       default:       return "at any time";
     endcase
   endfunction
 
   // wait for a core edge with the chosen activity at the pins
-  task automatic wait_core_trigger(int kind, output bit found);
+  task automatic wait_core_trigger(int kind, int occurrence, output bit found);
     int cycles;
     cycles = 0;
     found = 1'b1;
     case (kind)
       AT_PHASE_LOAD: begin
-        while (phase_write != core_edge && cycles < TRIGGER_LIMIT) begin
+        while (!written_at_last_edge("PHASE port A") && cycles < TRIGGER_LIMIT) begin
           @(posedge core_clk);
           cycles++;
         end
         repeat ($urandom_range(40)) @(posedge core_clk);
       end
       AT_DISP_LOAD: begin
-        while (disp_write != core_edge && cycles < TRIGGER_LIMIT) begin
+        while (!written_at_last_edge("DISP port A") && cycles < TRIGGER_LIMIT) begin
           @(posedge core_clk);
           cycles++;
         end
@@ -284,10 +283,23 @@ module reset_tb;
       end
       AT_BANK_READ: begin
         repeat ($urandom_range(300)) @(posedge core_clk);
-        while (bank_read != core_edge && cycles < TRIGGER_LIMIT) begin
+        while (!bank_enabled_at_last_edge("B") && cycles < TRIGGER_LIMIT) begin
           @(posedge core_clk);
           cycles++;
         end
+      end
+      AT_LINE_READ: begin
+        @(negedge core_clk);
+        while (!read_at_last_edge("DISP port A") && cycles < TRIGGER_LIMIT) begin
+          @(negedge core_clk);
+          cycles++;
+        end
+
+        // DISP reads come every other cycle in a line. Asserting the reset
+        // one edge after this read puts the logic reset edge on a read, and
+        // two edges after it the edge that removes access. PHASE and FFT
+        // reads are under way at both.
+        repeat (1 + occurrence % 2) @(posedge core_clk);
       end
       default: ;
     endcase
@@ -303,10 +315,10 @@ module reset_tb;
     realtime asserted;
     seed_process(3);
     wait (armed);
-    for (int index = 0; index < RESETS; index++) begin
-      kind = index % 4;
+    for (int index = 0; index < resets; index++) begin
+      kind = index % CORE_KINDS;
       repeat ($urandom_range(1500, 200)) @(posedge core_clk);
-      wait_core_trigger(kind, found);
+      wait_core_trigger(kind, index / CORE_KINDS, found);
       if (!found) begin
         fail($sformatf("core reset %0d: no core edge %s within %0d cycles", index + 1,
                        core_kind_name(kind), TRIGGER_LIMIT));
@@ -316,15 +328,15 @@ module reset_tb;
 
       // note what the memories were doing
       during = "";
-      if ($realtime - phase_write < 4.0 * period_ns) begin
+      if ($realtime - wen_edge["PHASE port A"] < 4.0 * period_ns) begin
         during = {during, " PHASE load"};
         during_phase++;
       end
-      if ($realtime - disp_write < 4.0 * period_ns) begin
+      if ($realtime - wen_edge["DISP port A"] < 4.0 * period_ns) begin
         during = {during, " DISP load"};
         during_disp++;
       end
-      if (bank_read == core_edge) begin
+      if (bank_enabled_at_last_edge("B")) begin
         during = {during, " bank read"};
         during_read++;
       end
@@ -334,6 +346,7 @@ module reset_tb;
       asserted = $realtime;
       core_rst_n = 1'b0;
       core_resets++;
+      fork watch_order("core"); join_none
       hold = $urandom_range(HOLD_MAX, HOLD_MIN);
       repeat (hold) @(posedge core_clk);
       off_edge_delay(period_ns);
@@ -361,20 +374,22 @@ module reset_tb;
     realtime asserted;
     seed_process(4);
     wait (armed);
-    for (int index = 0; index < RESETS; index++) begin
+    for (int index = 0; index < resets; index++) begin
       kind = index % 3;
       repeat ($urandom_range(3000, 300)) @(posedge cam_clk);
 
-      // wait for the chosen burst to reach a random word
+      // Wait for the chosen burst to reach a random word. Banks take the
+      // words in turn, so the word's place mod 4 steps from one reset of a
+      // kind to the next, and the reset edge meets a write to each bank.
       cycles = 0;
       if (kind == AT_LINE_WRITE) begin
-        target_word = $urandom_range(480, 20);
+        target_word = 4 * $urandom_range(119, 5) + (index / 3) % 4;
         while (!(burst_kind == BURST_LINE && burst_word == target_word) && cycles < TRIGGER_LIMIT) begin
           @(posedge cam_clk);
           cycles++;
         end
       end else if (kind == AT_PACKET_WRITE) begin
-        target_word = $urandom_range(170, 20);
+        target_word = 4 * $urandom_range(42, 5) + (index / 3) % 4;
         target_packet = $urandom_range(LAST_TABLE, FIRST_TABLE);
         while (!(burst_kind == BURST_PACKET && packet_number == target_packet && burst_word == target_word) &&
                cycles < TRIGGER_LIMIT) begin
@@ -389,7 +404,7 @@ module reset_tb;
       off_edge_delay(2.0 * CAM_HALF_NS);
 
       during = "";
-      if (bank_write == cam_edge) begin
+      if (bank_enabled_at_last_edge("A")) begin
         if (burst_kind == BURST_PACKET) begin
           during = " packet bank writes";
           during_packet++;
@@ -405,6 +420,7 @@ module reset_tb;
       asserted = $realtime;
       cam_rst_n = 1'b0;
       cam_resets++;
+      fork watch_order("cam"); join_none
       hold = $urandom_range(HOLD_MAX, HOLD_MIN);
       repeat (hold) @(posedge cam_clk);
       off_edge_delay(2.0 * CAM_HALF_NS);
@@ -424,9 +440,11 @@ module reset_tb;
   // power-up resets, then arm the checkers
   initial begin : main
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("resets=%d", resets));
     if ($test$plusargs("test_mode")) test_mode = 1'b1;
-    $display("memory pin check at resets: seed %0d, core_clk %0.3f ns%s", seed, period_ns,
-             test_mode ? ", test_mode high" : "");
+    $display("memory pin check at resets: seed %0d, core_clk %0.3f ns, %0d resets a domain", seed, period_ns,
+             resets);
+    if (test_mode) $display("test_mode high: the reset synchronizers are bypassed");
 
     repeat (12) @(posedge cam_clk);
     #(CAM_HALF_NS * 0.4);
@@ -436,6 +454,7 @@ module reset_tb;
     core_rst_n = 1'b1;
     repeat (8) @(posedge cam_clk);
     armed = 1'b1;
+    order_skipped = test_mode;
 
     // every macro has its checkers
     foreach (macro_paths[i]) $display("checking %s (%s)", macro_name(macro_paths[i]), macro_paths[i]);
@@ -444,6 +463,9 @@ module reset_tb;
     end else begin
       fail($sformatf("%0d macros with %0d ports found, expected %0d with %0d", macro_paths.size(), port_count,
                      MACROS, PORTS));
+    end
+    if ($test$plusargs("force_access_on") && !sync_probed) begin
+      fail("+force_access_on needs reset_sync_probe.sv in the file list");
     end
 
     wait (core_done && cam_done);
@@ -483,9 +505,80 @@ module reset_tb;
     end
     if (violations != 0) fail($sformatf("%0d pin changes off an edge in all", violations));
 
+    check_order_results();
+
     $display("reset: %0d passed, %0d failed", passed, failed);
-    if (failed != 0) $error("memory pin check failed");
+    if (failed != 0) begin
+      $display("BENCH FAIL");
+      $error("memory pin check failed");
+    end else begin
+      $display("BENCH PASS");
+    end
     $finish;
   endtask
+
+  // Find the edges of a reset that remove access and reset the logic,
+  // counted from the reset input as the synchronizer counts them.
+  task automatic watch_order(string domain);
+    realtime access_edge;
+    realtime reset_edge;
+    if (order_skipped) return;
+    if (domain == "cam") begin
+      repeat (2) @(posedge cam_clk);
+      access_edge = $realtime;
+      @(posedge cam_clk);
+      reset_edge = $realtime;
+      @(negedge cam_clk);
+    end else begin
+      repeat (2) @(posedge core_clk);
+      access_edge = $realtime;
+      @(posedge core_clk);
+      reset_edge = $realtime;
+      @(negedge core_clk);
+    end
+    judge_order(domain, access_edge, reset_edge);
+  endtask
+
+  function automatic string padded(string text, int width);
+    string result;
+    result = text;
+    while (result.len() < width) result = {result, " "};
+    return result;
+  endfunction
+
+  // Every port saw each reset of its domain, and at least one of them came
+  // while the port was enabled at the last edge before access was removed.
+  function automatic void check_order_results();
+    string name;
+    int    domain_resets;
+    if (order_skipped) begin
+      $display("reset order check skipped: test_mode bypasses the reset synchronizers");
+      return;
+    end
+    $display("reset order, per port: resets checked, in use as access was removed, enabled at the logic reset");
+    foreach (port_names[i]) begin
+      name = port_names[i];
+      domain_resets = port_domains[name] == "cam" ? cam_resets : core_resets;
+      $display("  %s %s %3d %3d %3d", padded(name, 16), padded(port_domains[name], 4), order_checked[name],
+               order_in_use[name], order_enabled[name]);
+      if (order_checked[name] != domain_resets) begin
+        fail($sformatf("%s checked at %0d of %0d %s resets", name, order_checked[name], domain_resets,
+                       port_domains[name]));
+      end else if (order_in_use[name] == 0) begin
+        fail($sformatf("%s never in use at a reset, so its order check proves nothing", name));
+      end else begin
+        passed++;
+      end
+    end
+    if (order_failures == 0) begin
+      pass("every SRAM port was disabled before the logic behind its pins was reset");
+    end else begin
+      fail($sformatf("%0d reset order faults", order_failures));
+      if (forced_domain != "") begin
+        $display("expected with +force_access_on=%s: nothing but the access enable keeps a port off in that cycle",
+                 forced_domain);
+      end
+    end
+  endfunction
 
 endmodule

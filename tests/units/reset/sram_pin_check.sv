@@ -1,4 +1,4 @@
-// SRAM pin timing checker
+// SRAM pin timing and reset order checker
 
 package sram_pin_check_pkg;
 
@@ -12,6 +12,26 @@ package sram_pin_check_pkg;
   int          port_violations [string];
   longint      port_enabled [string];
   realtime     first_violation [string];
+
+  // latest edges with each enable high, for the stimulus
+  realtime     men_edge [string];
+  realtime     wen_edge [string];
+  realtime     ren_edge [string];
+
+  // reset order
+  bit          order_skipped = 1'b0;
+  bit          sync_probed = 1'b0;
+  string       forced_domain = "";
+  int          order_failures = 0;
+  string       port_domains [string];
+  realtime     edge_before [string];
+  realtime     edge_last [string];
+  logic [2:0]  enables_before [string];
+  logic [2:0]  enables_last [string];
+  realtime     sync_fall [string];
+  int          order_checked [string];
+  int          order_in_use [string];
+  int          order_enabled [string];
 
   function automatic bit contains(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -34,6 +54,13 @@ package sram_pin_check_pkg;
     return path;
   endfunction
 
+  // BG and the bank write ports run on cam_clk, every other port on core_clk
+  function automatic string clock_domain(string macro, string port);
+    if (macro == "BG") return "cam";
+    if (contains(macro, "BANK") && port == "A") return "cam";
+    return "core";
+  endfunction
+
   function automatic void add_port(string macro, string path, string port);
     string name;
     bit    known;
@@ -42,6 +69,17 @@ package sram_pin_check_pkg;
     port_names.push_back(name);
     port_violations[name] = 0;
     port_enabled[name] = 0;
+    men_edge[name] = -1.0;
+    wen_edge[name] = -1.0;
+    ren_edge[name] = -1.0;
+    port_domains[name] = clock_domain(macro, port);
+    edge_before[name] = -1.0;
+    edge_last[name] = -1.0;
+    enables_before[name] = 'x;
+    enables_last[name] = 'x;
+    order_checked[name] = 0;
+    order_in_use[name] = 0;
+    order_enabled[name] = 0;
     known = 1'b0;
     foreach (macro_paths[i]) begin
       if (macro_paths[i] == path) known = 1'b1;
@@ -59,6 +97,43 @@ package sram_pin_check_pkg;
     if (violations <= ERRORS_SHOWN) begin
       $error("%s (%s) pin %s_%s changed at %0.3f ns, off a rising edge of %s_CLK%s", macro, path, port, pin,
              at, port, detail);
+    end
+  endfunction
+
+  function automatic void order_fail(string name, string message);
+    order_failures++;
+    if (order_failures <= ERRORS_SHOWN) $display("[%0.3f ns] FAIL  %s: %s", $realtime, name, message);
+  endfunction
+
+  // Judge one reset at every port of its domain. The access enable falls
+  // after the second edge that samples the reset, and the logic reset takes
+  // effect at the third, so the enables must be low just before the third.
+  function automatic void judge_order(string domain, realtime access_edge, realtime reset_edge);
+    string name;
+    foreach (port_names[i]) begin
+      name = port_names[i];
+      if (port_domains[name] == domain) begin
+        order_checked[name]++;
+        if (edge_before[name] != access_edge || edge_last[name] != reset_edge) begin
+          order_fail(name, $sformatf("no port clock edge at %0.3f and %0.3f ns, so the port is not on the %s clock",
+                                     access_edge, reset_edge, domain));
+        end else begin
+          if (enables_before[name][2] === 1'b1) order_in_use[name]++;
+          if (enables_last[name] !== 3'b000) begin
+            order_enabled[name]++;
+            order_fail(name, {$sformatf("MEN %b WEN %b REN %b just before the %s logic reset at %0.3f ns,",
+                                        enables_last[name][2], enables_last[name][1], enables_last[name][0], domain,
+                                        reset_edge),
+                              " so the port was still enabled when the flops behind its pins were cleared"});
+          end
+        end
+      end
+    end
+
+    // the synchronizer output falls on that edge, where the probe can see it
+    if (sync_probed && sync_fall[domain] != reset_edge) begin
+      order_fail({"u_", domain, "_reset"}, $sformatf("rst_n_out fell at %0.3f ns, not at the third edge (%0.3f ns)",
+                                                     sync_fall[domain], reset_edge));
     end
   endfunction
 
@@ -85,9 +160,11 @@ module sram_pin_check #(
   string   port_name;
   realtime edge_time = -1.0;
 
-  // register this port under its macro
+  // Register this port under its macro. The block declares nothing, so that
+  // %m names this instance in every simulator, not a scope of the block.
+  string own;
+
   initial begin
-    string own;
     own = $sformatf("%m");
     path = own;
     for (int i = own.len() - 1; i > 0; i--) begin
@@ -101,9 +178,18 @@ module sram_pin_check #(
     add_port(macro, path, PORT);
   end
 
+  // Sample the enables at each edge. The flops of this edge have not
+  // updated yet, so these are the values that the macro takes.
   always @(posedge clk) begin
     edge_time = $realtime;
     if (armed && men === 1'b1) port_enabled[port_name]++;
+    if (men === 1'b1) men_edge[port_name] = $realtime;
+    if (wen === 1'b1) wen_edge[port_name] = $realtime;
+    if (ren === 1'b1) ren_edge[port_name] = $realtime;
+    edge_before[port_name] = edge_last[port_name];
+    enables_before[port_name] = enables_last[port_name];
+    edge_last[port_name] = $realtime;
+    enables_last[port_name] = {men, wen, ren};
   end
 
   // A change is judged one picosecond later, so that the clock edge of the
