@@ -7,7 +7,8 @@ clock boundary and the corners, the clock and power plans, and the design's
 own hazards. Each fault below was shown with a failing case, and the
 specification carries its fix. R11 was found while the packet format was
 written down, and was reviewed the same way. R12 to R15 come from a second
-reading of the plan against the requirements, after the first full pass.
+reading of the plan against the requirements, after the first full pass,
+and R16 to R18 from a reading of the routed design, its tests and runs.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,46 @@ reading of the plan against the requirements, after the first full pass.
      - Bench ``registers`` run: ``ZERO_BINS`` and ``MEAN_ENABLE`` packets at
        the minimum spacing, both lines checked; the run fails on a copy of
        the RTL that takes the count from the live register.
+   * - R16
+     - The mutant ``u_cam_reset.access_en`` stuck at 1 survived, and was
+       called invisible to any zero-delay simulation. The pin hazard needs
+       the reset tree's delays, but the stated order (ports disabled in the
+       cycle before the logic behind their pins is reset) is visible at
+       the macro pins at zero delay, and no test looked at it.
+     - medium
+     - No design change. The reset unit test checks the order itself.
+     - Reset unit test: just before the third edge that samples a reset,
+       every port of that domain must have its enables low, and every port
+       must be in use at some reset. It fails with ``+force_access_on=cam``
+       or ``core`` (31 and 155 faults) while the pin-edge check passes.
+       Sign-off's mutants run it as an extra bench and catch the mutant
+       (29 of 30). A release run counts only the main bench, where the
+       mutant still survives.
+   * - R17
+     - The rule of at most 64 stall cycles in the 2,176 before a start was
+       tested only with four equal, evenly spaced stalls, and just past the
+       limit either outcome passed, so an uneven stall from a DMA engine, or
+       a table used half loaded, would have gone unseen.
+     - medium
+     - No design change. The bench counts the stall cycles before each
+       such start and checks the outcome on both sides of the limit.
+     - Bench ``stalls``: one 64-cycle stall ending just before the packet,
+       64 single-cycle stalls and four seeded random splits, each before a
+       DISP or PHASE packet at the minimum spacing, all kept. Bench
+       ``stall_long``: six cases past the limit, where the lines behind the
+       packet must all run on the new table or all be missing until
+       ``RESUME``. ``grade125`` repeats both kinds at 8.0 ns. All pass.
+   * - R18
+     - A cam register packet cut by the rise of ``cam_frame_valid`` was not
+       tested, and the interface did not say what happens to the frame that
+       rises.
+     - low
+     - The interface states it: the burst stays a packet and is dropped
+       whatever its target, its registers and commands are not applied, and
+       every line of that frame is dropped until a later ``RESUME``. The
+       design already behaved so.
+     - Bench ``packets``: a BG_STEP, ``RESEED`` and ``RESUME`` packet and a
+       ``RESUME`` packet, each cut by the rise, with empty frames after
+       them, and a packet with the rise in the next cycle, which is kept.
+       All pass, and the model's cut and boundary cases each failed on a
+       wrong model.
