@@ -10,26 +10,26 @@ can be read back.
 Ports
 -----
 
-=================  ===  =====  ========  ====  ===============================================
-port               dir  width  clock     edge  function
-=================  ===  =====  ========  ====  ===============================================
-cam_clk            in   1                west  camera clock, 60 MHz
-cam_rst_n          in   1      async     west  camera-domain reset, active low
-cam_pixel          in   24     cam_clk   west  two pixels, the even one in [11:0]; or a packet word
-cam_line_valid     in   1      cam_clk   west  pixel pair or packet word valid
-cam_frame_valid    in   1      cam_clk   west  high across the lines of a frame, low between frames
-core_clk           in   1                south core clock, 120 MHz (125 MHz grade)
-core_rst_n         in   1      async     south core-domain reset, active low
-bin_value          out  16     core_clk  east  log2 of squared magnitude, unsigned, 11 fraction bits
-bin_index          out  9      core_clk  east  depth bin ``k``
-bin_tag            out  16     core_clk  east  line number within its frame
-bin_valid          out  1      core_clk  east  bin offered
-bin_ready          in   1      core_clk  east  bin accepted when high with ``bin_valid``
-scan_en            in   1                south shift enable
-test_mode          in   1                south reset synchronizer bypass
-scan_in            in   10               south chain inputs, chain 0 on cam_clk, 1 to 9 on core_clk
-scan_out           out  10               south chain outputs
-=================  ===  =====  ========  ====  ===============================================
+=================  ===  =====  ========  =====  ===============================================
+port               dir  width  clock     edge   function
+=================  ===  =====  ========  =====  ===============================================
+cam_clk            in   1                west   camera clock, 60 MHz
+cam_rst_n          in   1      async     west   camera-domain reset, active low
+cam_pixel          in   24     cam_clk   west   two pixels, the even one in [11:0]; or a packet word
+cam_line_valid     in   1      cam_clk   west   pixel pair or packet word valid
+cam_frame_valid    in   1      cam_clk   west   high across the lines of a frame, low between frames
+core_clk           in   1                south  core clock, 120 MHz (125 MHz grade)
+core_rst_n         in   1      async     south  core-domain reset, active low
+bin_value          out  16     core_clk  east   log2 of squared magnitude, unsigned, 11 fraction bits
+bin_index          out  9      core_clk  east   depth bin ``k``
+bin_tag            out  16     core_clk  east   line number within its frame
+bin_valid          out  1      core_clk  east   bin offered
+bin_ready          in   1      core_clk  east   bin accepted when high with ``bin_valid``
+scan_en            in   1                south  shift enable
+test_mode          in   1                south  reset synchronizer bypass
+scan_in            in   10               south  chain inputs, chain 0 on cam_clk, 1 to 9 on core_clk
+scan_out           out  10               south  chain outputs
+=================  ===  =====  ========  =====  ===============================================
 
 Input budgets are 6.7 ns on the camera inputs and 50% of the core period on
 ``bin_ready``; the bin outputs are budgeted at 45% of the core period. All

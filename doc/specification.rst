@@ -8,7 +8,7 @@ linear wavenumber with a windowed-sinc interpolator, multiplies it by a
 dispersion phasor, transforms it with a 1,024-point streaming FFT and sends
 the 512 positive-depth bins to the DMA engine. It is hardened as one flat
 level on IHP SG13G2 with ten SRAM macros. The ports, packets and registers
-are given in :doc:`interface`; this document gives the arithmetic, the units
+are given in ``interface.rst``, and this document gives the arithmetic, the units
 and their latencies, the memories, the clocks and the floorplan. Every
 formula here is bit-exact: the reference model in ``model/`` implements the
 same formulas, and the testbench compares every bin.
@@ -201,7 +201,7 @@ report and on a packet that finds no free half, and clears it when a cam
 register packet with ``RESUME`` ends. While the flag is set, a line is
 dropped at its first word as if no half were free. The flag resets to clear.
 
-The spacing rule of :doc:`interface` allows for the half handoff as follows.
+The spacing rule of ``interface.rst`` allows for the half handoff as follows.
 A line's half is released after 519 cam cycles to its last write and
 ``full``, the synchronizer, the 1,024 slots of the read and the return of
 ``taken``. It is needed again two starts after the line. With ``bin_ready``
