@@ -287,17 +287,17 @@ workload run measures the total at 2,111 cycles, so 39 cycles are left.
 Memories
 --------
 
-=========  =================================  ============  ====================  ============
-instance   macro                              clocks        use                   read
-=========  =================================  ============  ====================  ============
-BG         RM_IHPSG13_2P_512x32_c2_bm_bist    cam, cam      background            every cycle
-BANK0-3    RM_IHPSG13_2P_256x32_c2_bm_bist    cam, core     line halves           every cycle
-PHASE      RM_IHPSG13_1P_64x64_c2_bm_bist     core          interpolation weights every cycle
-DISP       RM_IHPSG13_1P_512x64_c2_bm_bist    core          dispersion phasors    2 cycles
-FFT_D512   RM_IHPSG13_2P_512x32_c2_bm_bist    core          stage 1 delay         every cycle
-FFT_D256   RM_IHPSG13_2P_256x32_c2_bm_bist    core          stage 2 delay         every cycle
-FFT_D128   RM_IHPSG13_2P_256x32_c2_bm_bist    core          stage 3 delay         every cycle
-=========  =================================  ============  ====================  ============
+=========  =================================  ============  =====================  ============
+instance   macro                              clocks        use                    read
+=========  =================================  ============  =====================  ============
+BG         RM_IHPSG13_2P_512x32_c2_bm_bist    cam, cam      background             every cycle
+BANK0-3    RM_IHPSG13_2P_256x32_c2_bm_bist    cam, core     line halves            every cycle
+PHASE      RM_IHPSG13_1P_64x64_c2_bm_bist     core          interpolation weights  every cycle
+DISP       RM_IHPSG13_1P_512x64_c2_bm_bist    core          dispersion phasors     2 cycles
+FFT_D512   RM_IHPSG13_2P_512x32_c2_bm_bist    core          stage 1 delay          every cycle
+FFT_D256   RM_IHPSG13_2P_256x32_c2_bm_bist    core          stage 2 delay          every cycle
+FFT_D128   RM_IHPSG13_2P_256x32_c2_bm_bist    core          stage 3 delay          every cycle
+=========  =================================  ============  =====================  ============
 
 Every macro sits behind a wrapper for its type (``sram_2p_512x32``,
 ``sram_2p_256x32``, ``sram_1p_64x64``, ``sram_1p_512x64``), with BIST inputs
@@ -307,14 +307,15 @@ contents through a reset and must be loaded before the first line.
 Clocks, resets and crossings
 ----------------------------
 
-========  =========  ==========  ============  ==================================
-clock     period     grade       entry         sinks
-========  =========  ==========  ============  ==================================
-core_clk  8.333 ns   120 MHz     south, middle core units, bank port B, PHASE, DISP, FFT rings
-core_clk  8.0 ns     125 MHz     (timing ECO)  the same
-cam_clk   16.666 ns  60 MHz      west          cam units, BG, bank port A
-both      40 ns      scan shift  as above      every scan flop
-========  =========  ==========  ============  ==================================
+========  =========  ==========  ==============  ==================================
+clock     period     grade       entry           sinks
+========  =========  ==========  ==============  ==================================
+core_clk  8.333 ns   120 MHz     south, middle   core units, bank port B, PHASE,
+                                                 DISP, FFT rings
+core_clk  8.0 ns     125 MHz     (timing ECO)    the same
+cam_clk   16.666 ns  60 MHz      west            cam units, BG, bank port A
+both      40 ns      scan shift  as above        every scan flop
+========  =========  ==========  ==============  ==================================
 
 The two clocks are asynchronous. Data cross from ``cam_clk`` to ``core_clk``
 only through the bank SRAMs and the half descriptors. ``full`` crosses to the
