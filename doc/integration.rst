@@ -2,72 +2,134 @@ A-scan block integration
 ========================
 
 ``ascan`` is delivered as one hard block with its own power grid, ten SRAMs
-and ten scan chains. Both speed grades are the same routed layout. The
-125 MHz grade differs only in its constraints and in the timing views
-written from them, because its timing ECO round found nothing to repair
-(run r05). The figures below come from runs r04 and r05.
+and ten scan chains, in two speed grades. Both grades are the same routed
+layout. The 125 MHz grade differs only in its constraints and in the timing
+views written from them, because its timing ECO round found nothing to
+repair (run r05). This guide gives what you must meet when you place the
+block in the chip, and what you get from it. The figures come from runs r04,
+r05 and r08 on the layout whose ``final.def`` has SHA-256 ``bdf7e455``.
 
 Views
 -----
 
-``make handoff`` writes the base grade's views to ``build/ascan/handoff/``,
-and ``make handoff-eco`` those of the 125 MHz grade to
-``build/ascan125/handoff/``. ``SHA256SUMS`` in each folder lists them.
+``make signoff`` writes the base grade's views to ``build/ascan/handoff/``
+and those of the 125 MHz grade to ``build/ascan125/handoff/``. You can
+rebuild either set alone with ``make handoff`` or ``make handoff-eco`` once
+that grade's sign-off run has left its parasitics. ``SHA256SUMS`` in each
+folder lists every file.
 
-=======================  ===============================================================
-file                     contents
-=======================  ===============================================================
-``ascan.gds``            layout with the cells' and SRAMs' own layouts merged in
-``ascan.lef``            abstract: outline, pins, supply stripes, obstructions
-``ascan_slow.lib``       timing at slow_1p08V_125C
-``ascan_typ.lib``        timing at typ_1p20V_25C
-``ascan_fast.lib``       timing at fast_1p32V_m40C
-``ascan_CORNER.spef``    parasitics of the routed wires at each corner (slow, typ, fast)
-``ascan.v``              routed netlist, with scan
-``ascan_func.sdc``       functional mode, as the block was signed off
-``ascan_shift.sdc``      scan shift mode
-=======================  ===============================================================
+=========================  ===============================================================
+file                       contents
+=========================  ===============================================================
+``ascan.gds``              layout with the cells' and SRAMs' own layouts merged in
+``ascan.lef``              abstract: outline, pins, supply stripes, obstructions
+``ascan_slow.lib``         timing at slow_1p08V_125C
+``ascan_typ.lib``          timing at typ_1p20V_25C
+``ascan_fast.lib``         timing at fast_1p32V_m40C
+``ascan_CORNER.spef``      parasitics of the routed wires at each corner (slow, typ, fast)
+``ascan.v``                routed netlist, with scan
+``ascan_func.sdc``         functional mode, as the block was signed off
+``ascan_shift.sdc``        scan shift mode
+``ascan_scan.txt``         scan chains in shift order
+``readback.rpt``           what was read back from these views, and the result
+``eco_figures.rpt``        125 MHz only: the ECO round's count of edits and its slack
+``def_sums.txt``           125 MHz only: SHA-256 of the base's and the round's final DEF
+=========================  ===============================================================
 
-Each Liberty view was written in a session with only its own corner loaded,
-on the parasitics that sign-off extracted for that corner, which are the
-SPEFs handed off (1.12 and 0.88 times the nominal capacitance at the slow and
-fast corners). The views leave out the block's internal path exceptions that
-use ``-through`` or ``-to``, so they can be slightly pessimistic. No
-chip-level run has read these views yet.
+Each view rests on one stage or run of the same ``make signoff``:
+
+==========================================  ===================================================
+views                                       source
+==========================================  ===================================================
+GDS, LEF, netlist, SDC, scan chains         the routed database (``layout/final.odb``)
+SPEF                                        the grade's own sign-off run (``signoff/parasitics``)
+Liberty                                     the routed database timed on that SPEF, one corner
+                                            a session
+``eco_figures.rpt``, ``def_sums.txt``       the 125 MHz ECO round (``make eco``)
+==========================================  ===================================================
+
+The sign-off SPEFs carry 1.12 and 0.88 times the nominal capacitance at the
+slow and fast corners. The Liberty views leave out the block's internal
+path exceptions that use ``-through`` or ``-to``, so they can be slightly
+pessimistic. They have no timing arcs on ``scan_out``, because the
+functional mode holds ``scan_en`` low. Time the shift mode from the netlist,
+``ascan_shift.sdc`` and the SPEF. No chip-level run has read these views yet.
+
+What you must meet
+------------------
+
+=====================================  ==============================================================
+item                                   requirement
+=====================================  ==============================================================
+routing over the block                 TopMetal2 only
+supply                                 every TopMetal1 stripe strapped to the chip's grid
+static drop, chip grid to the stripes  at most 2.9% of each rail
+``core_clk``, ``cam_clk`` pins         driven no weaker than ``sg13g2_buf_8``
+clock balancing                        your tree allows for the insertion delays below
+port timing                            the budgets below, from the mean clock arrival at the block
+``scan_en``, ``test_mode``             tied low in functional mode
+resets                                 held at least four cycles of their clock, with the clock running
+camera stream                          the sender's rules in ``doc/interface.rst``
+fill and density                       done at the chip
+=====================================  ==============================================================
 
 Outline and pins
 ----------------
 
-The die is 2,301.6 x 1,587.6 um. Pins sit on the die edge, in Metal3 on the
-west and east edges and in Metal2 on the south edge.
+The die is 2,301.6 x 1,587.6 um. Every signal pin sits on the die edge.
+Positions are the pin centres, from the lower left corner.
 
-=======  =====================================================  =====================
-edge     pins                                                   position
-=======  =====================================================  =====================
-west     ``cam_clk``, ``cam_pixel``, ``cam_line_valid``,        y 1,228 to 1,286 um
-         ``cam_frame_valid``, ``cam_rst_n``
-east     ``bin_value``, ``bin_index``, ``bin_tag``,              y 631 to 856 um
-         ``bin_valid``, ``bin_ready``
-south    ``core_clk``                                           x 1,151 um
-south    ``core_rst_n``, ``test_mode``                          x 391 to 402 um
-south    ``scan_en``, ``scan_in``, ``scan_out``                 x 16 to 1,561 um
-=======  =====================================================  =====================
+=======  =========  ==================================  ==========================
+edge     layer      pins                                position (um)
+=======  =========  ==================================  ==========================
+west     Metal3     ``cam_rst_n``                       y 1,228.50
+west     Metal3     ``cam_pixel[23:0]``                 y 1,237.74 to 1,285.62
+west     Metal3     ``cam_line_valid``                  y 1,255.38
+west     Metal3     ``cam_frame_valid``                 y 1,259.58
+west     Metal3     ``cam_clk``                         y 1,283.10
+east     Metal3     ``bin_value[15:0]``                 y 631.26 to 707.70
+east     Metal3     ``bin_index[8:0]``                  y 716.94 to 775.74
+east     Metal3     ``bin_tag[15:0]``                   y 734.58 to 855.54
+east     Metal3     ``bin_ready``                       y 742.98
+east     Metal3     ``bin_valid``                       y 743.82
+south    Metal2     ``scan_in[9:0]``                    x 15.84 to 1,560.48
+south    Metal2     ``test_mode``                       x 391.20
+south    Metal2     ``core_rst_n``                      x 401.76
+south    Metal2     ``scan_out[9:0]``                   x 1,129.44 to 1,144.80
+south    Metal2     ``core_clk``                        x 1,151.04
+south    Metal2     ``scan_en``                         x 1,352.16
+=======  =========  ==================================  ==========================
 
-The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip
-may route over the block on TopMetal2 only.
+The LEF obstructs the whole outline on these layers:
+
+=====================  ===========
+layer                  obstructed
+=====================  ===========
+Metal1 to Metal5       100%
+TopMetal1              100%, the supply stripes being pins
+TopMetal2              free
+=====================  ===========
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are the block's vertical TopMetal1 stripes, 2.2 um wide
-at a 75.6 um pitch (39 pin shapes of ``VDD``, 30 of ``VSS``). Strap every
-stripe to the chip's grid. There are no other supply pins, and the SRAM
-array supply is tied to ``VDD`` inside the block.
+at a 75.6 um pitch (39 pin shapes of ``VDD`` and 30 of ``VSS``, from x 33.16
+to 2,265.56 um). There are no other supply pins, and the SRAM array supply
+is tied to ``VDD`` inside the block.
 
-The static drop inside the block, from ideal supplies at the stripes, is
-0.085% (1.02 mV) at 100.2 mW. The 3% per rail of the specification is
-shared with the chip's grid, because the drops add, so the chip may drop up
-to 2.9% down to the stripes.
+The specification allows 3% of static drop per rail, and the drops of the
+block and the chip add up, so the limit is shared out:
+
+=======================================  ==================  ==================
+share of the 3% per rail                 allowed             measured
+=======================================  ==================  ==================
+inside the block, from the stripes       0.1%                0.085% (1.02 mV)
+chip grid, down to the stripes           2.9%                yours
+=======================================  ==================  ==================
+
+The block's figure was measured at its workload power with ideal supplies
+on the stripes (run r04).
 
 ========================  ===========  ===========
 power on the workload     120 MHz      125 MHz
@@ -84,24 +146,27 @@ Clocks
 ------
 
 Each clock has a tree of its own inside the block, from its pin. Insertion
-delay over every sink, SRAM clock pins included, on sign-off's parasitics:
+delay over every sink, SRAM clock pins included, on sign-off's parasitics
+without derates, the same for both grades:
 
 ========  ======  ===============  ================
 clock     corner  insertion (ns)   spread (ns)
 ========  ======  ===============  ================
 core_clk  slow    1.30 to 1.51     0.21
 core_clk  typ     0.82 to 0.97     0.15
-core_clk  fast    0.55 to 0.66     0.12
+core_clk  fast    0.55 to 0.66     0.11
 cam_clk   slow    0.86 to 0.93     0.07
 cam_clk   typ     0.57 to 0.60     0.04
 cam_clk   fast    0.40 to 0.42     0.02
 ========  ======  ===============  ================
 
 The specification caps the insertion at 3.0 ns a clock, so that your tree
-can balance the block with its neighbours. The block was timed with each
-clock pin driven by a ``sg13g2_buf_8``. ``cam_clk`` and ``core_clk`` are
-asynchronous to each other, and every path between them inside the block is
-bounded to 8.0 ns.
+can balance the block with its neighbours. The Liberty views give a clock
+tree path slightly below these figures (``core_clk`` 1.20 to 1.42 ns and
+``cam_clk`` 0.75 to 0.82 ns at the slow corner), because they take the
+clock pin with no input transition. ``cam_clk`` and ``core_clk`` are
+asynchronous to each other, and every path between them inside the block
+is bounded to 8.0 ns.
 
 Port timing
 -----------
@@ -109,50 +174,85 @@ Port timing
 The block was signed off with these budgets. Each counts from the mean
 clock arrival at the block's own port registers, which is the pin's clock
 plus the insertion above (``core_clk`` 1.42 ns and ``cam_clk`` 0.89 ns at
-the slow corner).
+the slow corner). Inputs were timed as driven by ``sg13g2_buf_2``, outputs
+with a 20 fF load.
 
-==========================================  ====================  ==========================
-ports                                       budget                clock
-==========================================  ====================  ==========================
-``cam_pixel``, ``cam_line_valid``,          input 6.7 ns          ``cam_clk``
+=================================================  ======  ==========  ==========  =========
+ports                                              mode    clock       120 MHz     125 MHz
+=================================================  ======  ==========  ==========  =========
+``cam_pixel``, ``cam_line_valid``,                 func    cam_clk     6.7 ns in   6.7 ns in
 ``cam_frame_valid``
-``bin_ready``                               input 50% of period   ``core_clk``
-``bin_value``, ``bin_index``, ``bin_tag``,  output 45% of period  ``core_clk``, 20 fF load
-``bin_valid``
-``cam_rst_n``, ``core_rst_n``               at most 8.0 ns        to their first synchronizer
-==========================================  ====================  ==========================
+``bin_ready``                                      func    core_clk    4.167 ns    4.000 ns
+                                                                       in (50%)    in (50%)
+``bin_value``, ``bin_index``, ``bin_tag``,         func    core_clk    3.750 ns    3.600 ns
+``bin_valid``                                                          out (45%)   out (45%)
+``scan_in[0]``, ``scan_out[0]``                    func    cam_clk     8.333 ns    8.333 ns
+``scan_in[9:1]``, ``scan_out[9:1]``                func    core_clk    4.167 ns    4.000 ns
+every data port, resets included                   shift   its clock   10 ns in    10 ns in
+                                                                       and out     and out
+``cam_rst_n``, ``core_rst_n``                      func    none        8.0 ns to   8.0 ns to
+                                                                       first flop  first flop
+=================================================  ======  ==========  ==========  =========
 
-Inputs were timed as driven by ``sg13g2_buf_2``. Clock to ``bin_valid`` is
-2.06 ns at the slow corner, 1.29 ns at the typical and 0.86 ns at the fast,
-at the smallest load of the Liberty tables.
+The hold budget of every port is 0 ns. In shift mode both clocks run at
+40 ns and every port is driven and strobed 25% of the period from its
+clock. Clock to ``bin_valid`` is 2.06 ns at the slow corner, 1.29 ns at the
+typical and 0.86 ns at the fast, from the Liberty views at their smallest
+load.
 
-Resets
-------
+Resets and test pins
+--------------------
 
-Both resets are active low and synchronized inside the block on assertion
-and on release, so keep the clocks running through a reset and hold it for
-at least four cycles of its clock. :doc:`interface` states what each reset
-does.
+=================  ===========  =============  ===========================================================
+pin                active       clock          use
+=================  ===========  =============  ===========================================================
+``cam_rst_n``      low          ``cam_clk``    camera-domain reset, synchronized inside on assertion and
+                                               release
+``core_rst_n``     low          ``core_clk``   core-domain reset, synchronized inside on assertion and
+                                               release
+``test_mode``      high         none           bypasses both reset synchronizers, so that the tester
+                                               drives the resets; low in functional mode
+``scan_en``        high         none           selects shift in every scan flop; low in functional mode
+``scan_in[9:0]``   data         per chain      chain inputs
+``scan_out[9:0]``  data         per chain      chain outputs, low while ``scan_en`` is low
+=================  ===========  =============  ===========================================================
 
-Test
-----
+Keep the clocks running through a reset and hold it for at least four
+cycles of its clock. The interface specification (``doc/interface.rst``)
+states what each reset does.
 
-``test_mode`` bypasses the reset synchronizers and ``scan_en`` selects
-shift. Both are static in functional mode (tie them low). In shift mode both
-clocks run at 40 ns.
+Scan chains
+-----------
 
-=====  ==========  =====
-chain  clock       flops
-=====  ==========  =====
-0      cam_clk     574
-1-8    core_clk    864
-9      core_clk    856
-=====  ==========  =====
+==========  ==========  ==========================  ======
+chain       clock       ports                       flops
+==========  ==========  ==========================  ======
+0           cam_clk     scan_in[0], scan_out[0]     574
+1 to 8      core_clk    scan_in[N], scan_out[N]     864
+9           core_clk    scan_in[9], scan_out[9]     856
+==========  ==========  ==========================  ======
 
-Each ``scan_out`` is its chain's last flop ANDed with ``scan_en``, so the
-outputs are low in functional mode. The chains are stitched by location, so
-their order changes with each layout. Take it from ``ascan.v`` for the
-patterns.
+Shift with ``scan_en`` and ``test_mode`` high and both clocks at 40 ns.
+Each ``scan_out`` is its chain's last flop ANDed with ``scan_en``, so you
+observe a chain only while ``scan_en`` is high. The chains are stitched by
+location, so their order changes with each layout. Take it from
+``ascan_scan.txt``, which the flow traces from the routed database. The
+file gives the shift values first, then for each chain a line
+
+.. code-block:: text
+
+   chain 0 clock cam_clk in scan_in[0] out scan_out[0] length 574
+
+followed by one line for each flop, ``POSITION INSTANCE``, from the
+``scan_in`` end, with the instance names of ``ascan.v``. Position 1 takes
+the ``scan_in`` value at the first shift edge. After as many edges as the
+chain is long, the first value is in the last flop and on ``scan_out``.
+
+``make signoff`` checks the file against the hand-off netlist in
+simulation. It first flushes every chain, and then, in ten more passes,
+shifts in one bit of each flop's position number and reads each listed flop
+by its instance name, so every flop must hold its own position. A
+description with two flops swapped, or with one left out, failed this check.
 
 Fill and density
 ----------------
@@ -161,9 +261,28 @@ The GDS holds filler cells but no metal fill, and the kit's density rules
 were not run on the block. Fill it together with the chip, with the kit's
 filler, and run the density rules at the chip.
 
+Read-back
+---------
+
+Each grade's views were read back once, in fresh sessions of the layout
+tool, as the chip will read them (``readback.rpt``, run r08):
+
+* The LEF, with the kit's technology and cell LEFs, gives a block macro of
+  the die's size whose 95 signal pins equal the netlist's ports and
+  directions, with ``VDD`` and ``VSS``.
+* Each corner's Liberty view has the same 95 pins, and a wrapper that
+  instantiates ``ascan`` links to the LEF macro and the Liberty cell.
+* For each corner in a session of its own, the timer read ``ascan.v`` with
+  the kit's Liberty, both SDCs and that corner's SPEF. Every loaded net was
+  annotated, and the worst slack equalled sign-off's (setup +0.546 ns in
+  the base, +0.213 ns at 125 MHz, and hold +0.065 ns in both).
+
+The GDS was not read back here (sign-off's DRC and LVS ran on it), and of
+the Liberty arcs only clock to ``bin_valid`` was compared.
+
 Status
 ------
 
-The base grade is signed off (run r04). The 125 MHz grade's sign-off is
-open on one check that its tool can't run on an unchanged layout (run r05);
-every other check passed at 8.0 ns.
+The base grade is signed off (runs r04 and r07). The 125 MHz grade's
+sign-off is open on one check that its tool can't run on an unchanged
+layout (run r05). Every other check passed at 8.0 ns.

@@ -34,6 +34,7 @@ r05    98623dc   6          trial 7.6 a   -0.163    -0.859   +0.085     0       
 r05    5bcfceb   6          trial 7.6 b   -0.081    -0.151   +0.101     0         0      48,957    913,249
 r07    5e1d503   6          sign-off      +0.546    0.000    +0.065     0         0      48,771    911,462
 r07    5e1d503   6          sign-off 8.0  +0.213    0.000    +0.065     0         0      48,771    911,462
+r08    143290f   6          release       +0.546    0.000    +0.065     0         0      48,771    911,462
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
 Records:
@@ -59,3 +60,8 @@ Records:
   no row.
 * ``r07_release.rst``: ``make signoff`` from a clean checkout, both grades
   and the hand-off views in one command.
+* ``r08_reset_order_stalls.rst``: the outline goal, the reset order check
+  (R16) caught by sign-off's mutants, uneven stalls (R17) and cut packets
+  (R18) in the bench, the scan chain description and read-back of the
+  hand-off views, the function checks of both configurations and a release
+  run of the base.

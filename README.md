@@ -25,46 +25,51 @@ The 120 MHz base is **signed off**: `make signoff` from a clean checkout of
 commit 5e1d503 (run r07) ended SIGNOFF PASS for the base (29 checks, both
 modes, slow, typical and fast corners, every figure equal to those recorded
 in `runs/signoff.csv` by r04), and the project's own checks passed on the
-same layout. The block is one flat level, so its timing is its flat timing.
+same layout. `signoff run --release` on the base passed on commit 143290f
+(run r08), after the tests of R16 to R18 and the hand-off views were
+added. The block is one flat level, so its timing is its flat timing.
 
 The 125 MHz grade is **not signed off**. Its sign-off (r05, and again in
 r07) ended SIGNOFF OPEN: every check passed but `frozen`, which stops with
-"frozen.start is the final layout itself" because the round made no edit. That is a fault of the
-command and stands in `signoff/pending` as a tool row. The round's own count
-of touched cells (0) and the equal SHA-256 sums of the two DEFs stand in for
-it.
+"frozen.start is the final layout itself" because the round made no edit.
+That is a fault of the command and stands in `signoff/pending` as a tool
+row, tried again in r08 with the same result. The round's own count of
+touched cells (0) and the equal SHA-256 sums of the two DEFs stand in for
+it, and both are handed off with the grade's views.
 
 The RTL was frozen at commit a5d28f1 and changed once since, at 8c21446, for
 review findings R12 to R15 (reset assertion and dropped packets, see
 `doc/design_review.rst` and run r04). The outline was fixed at the freeze
-(`frozen_core_um` in `flow/settings.tcl`).
+(`frozen_core_um` in `flow/settings.tcl`), and the specification's locked
+limits now hold it as a goal of at most 3,654,100 um2 of die area, which
+both configurations meet (3,654,020 um2, r08). Findings R16 to R18 changed
+only the tests (run r08).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, base grade | 8.333 ns (120 MHz) | setup +0.546 ns, hold +0.065 ns (worst over modes and corners) | sign-off r04 |
-| core clock, speed grade | 8.0 ns (125 MHz) by ECO | setup +0.213 ns, hold +0.065 ns; ECO round made no edit | sign-off r05 |
+| core clock, base grade | 8.333 ns (120 MHz) | setup +0.546 ns, hold +0.065 ns (worst over modes and corners) | sign-off r04, r07 |
+| core clock, speed grade | 8.0 ns (125 MHz) by ECO | setup +0.213 ns, hold +0.065 ns; ECO round made no edit | sign-off r05, r07 |
 | ECO round limits | 4% of instances, 2% of cell area, no flop, clock buffers resized only | 0 touched, 0 area, 0 flops | `eco_figures.rpt`, r05 |
 | camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r04 |
-| line interval | at most 1,088 core cycles | 1,088 at 8.333 ns and at 8.0 ns | bench workload, sign-off r04 and r05 |
-| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 at 8.333 ns, 2,112 at 8.0 ns | bench workload, sign-off r04 and r05 |
-| insertion delay | at most 3.0 ns per clock | 1.51 ns `core_clk`, 0.93 ns `cam_clk` (slow, extracted, every sink) | clock check on r04 |
-| skew | at most 0.6 ns per clock | 0.21 ns `core_clk`, 0.07 ns `cam_clk` (slow) | clock check on r04 |
+| line interval | at most 1,088 core cycles | 1,088 at 8.333 ns and at 8.0 ns | bench workload, r08 |
+| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 at 8.333 ns, 2,112 at 8.0 ns | bench workload, r08 |
+| insertion delay | at most 3.0 ns per clock | 1.51 ns `core_clk`, 0.93 ns `cam_clk` (slow, extracted, every sink) | clock check on r04, r07 |
+| skew | at most 0.6 ns per clock | 0.21 ns `core_clk`, 0.07 ns `cam_clk` (slow) | clock check on r04, r07 |
 | static IR drop | 3% per rail | 0.085% | sign-off r04 |
-| scan | chains of at most 1,000 flops, one clock each | 574 on `cam_clk`, 8 x 864 and 1 x 856 on `core_clk`; all shift | scan shift on r04 |
+| scan | chains of at most 1,000 flops, one clock each | 574 on `cam_clk`, 8 x 864 and 1 x 856 on `core_clk`; all shift, each flop at its described position | scan shift on r04, r08 |
 | utilization | 54% at RTL freeze | 55.3% placed | r04 |
-| outline | about 1.5:1 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die | r04 |
+| outline | about 1.5:1; die area at most 3,654,100 um2 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die (3,654,020 um2) | r04, goal in r08 |
 | size | about 33,000 placed cells (plan) | 48,771 routed, 39,529 synthesized; planned size corrected to about 45,000 placed | runs r01, r04 |
-| coverage | 90% of lines and branches | 100% and 99.82% | sign-off r04 |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off r04 |
-| DRC, LVS | no violation | 0, LVS matched | sign-off r04 and r05 |
+| coverage | 90% of lines and branches | 100% and 99.82% | sign-off r08 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20; 28 of 30 by the top-level bench alone, which a release counts | sign-off r08 |
+| DRC, LVS | no violation | 0, LVS matched | sign-off r04, r05, r08 |
 
-The figures come from the runs of r04 and r05 on commit 98623dc, whose
-layout later commits leave unchanged (`final.def` sha256 bdf7e455), and r07
-on commit 5e1d503 gave the same figures. The ECO
-round of commit 5bcfceb, which starts from sign-off's parasitics, writes the
-same `final.def`. The two runs were made in two clones side by side, with
-the commands of `make signoff`. The bench cases added since (run r06, commit
-cca53ee) passed the function checks of both configurations again.
+The layout figures come from the runs of r04 and r05 on commit 98623dc,
+whose layout later commits leave unchanged (`final.def` sha256 bdf7e455).
+r07 on commit 5e1d503 gave the same figures, and r08 rebuilt the same
+`final.def` on commit 9c85e11 and ran the function checks and goals of both
+configurations on commit 143290f. The ECO round of commit 5bcfceb, which
+starts from sign-off's parasitics, writes the same `final.def`.
 
 Open:
 
@@ -74,21 +79,23 @@ Open:
 * Sign-off's `rtl` check rests 324 of 28,102 compare points (the dispersion
   products) on random cycles rather than a proof. The placed netlist is
   proved equal to the RTL by the equivalence target.
-* Three mutants survive. `u_cam_ingest.out_tag` never reset and
-  `u_core_config.address[2]` inverted (flipped and restored before the table
-  write) can't change an output. `u_cam_reset.access_en` stuck at 1 leaves
-  the SRAM ports enabled in the cycle before the reset clears the logic
-  behind their pins. In zero-delay simulation that adds one ordinary access
-  in a line or packet that the reset drops anyway, and the clear lands at a
-  clock edge like any other change, so neither the bench nor the reset unit
-  test sees it. The hazard that the enable guards needs the reset tree's
-  delays, which no simulation of the project has.
+* Two mutants survive every bench. `u_cam_ingest.out_tag` never reset and
+  `u_core_config.address[2]` inverted (flipped and restored before the
+  table write) can't change an output. A third, `u_cam_reset.access_en`
+  stuck at 1, is caught only by the reset unit test's order check, which
+  sign-off runs as an extra bench. A release run counts the top-level
+  bench alone, and there it survives, because the bench sees only the
+  ports.
 * One branch (the -j rotation's clamp at -8192) is not reached by the bench.
 * A stall sweep in the bench that catches one mutant depends on the
   pipeline's present latency (see `tb/README.rst`).
-* The bench tests the rule of 64 stall cycles in total over 2,176 only with
-  four equal, evenly spaced stalls, and drops cam register packets only by
-  their length, never by the rise of `cam_frame_valid` (see `tb/README.rst`).
+* One repair buffer (`rebuffer171`, `sg13g2_buf_1`) drives a net with no
+  load in the routed layout. It adds load to its input net and serves no
+  function. The hand-off read-back found it, and it stays until the layout
+  is next rebuilt.
+* In test mode the reset reaches the logic at the tester's edge, so the
+  reset unit test's pin-edge check fails when run in that mode (254 pin
+  changes off an edge). No configured run uses it.
 
 ## Use
 
@@ -116,9 +123,12 @@ an hour, most of it in DRC, and the whole target took 2 h 27 min in r07.
 The hand-off views (`make handoff`, and `make handoff-eco` for the 125 MHz
 grade) go to `build/ascan/handoff/` and `build/ascan125/handoff/`: GDS, a LEF
 abstract, Liberty and SPEF at the slow, typical and fast corners, the
-netlist, the SDC of both modes and `SHA256SUMS` (see
-[doc/integration.rst](doc/integration.rst)). The views and `make eco` read
-the parasitics of a sign-off run, so that run must come first.
+netlist, the SDC of both modes, the scan chains in shift order, a report of
+their read-back and `SHA256SUMS`, with the ECO round's figures in the
+125 MHz folder (see [doc/integration.rst](doc/integration.rst)). The views
+and `make eco` read the parasitics of a sign-off run, so that run must come
+first. `make signoff` ends by shifting every chain of each grade's hand-off
+netlist against its description.
 
 Single steps: `make synth`, `make place`, `make cts`, `make route`, `make
 gds`, `make eco`, `make picture`, `make check-floorplan`, `make clock-check`, `make
