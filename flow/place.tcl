@@ -35,6 +35,53 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Remove buffers and tie cells whose output nothing reads. Repair replaces a
+# buffered tie net with tie cells at its pins, and has left the old buffer
+# chain behind it with no load.
+proc output_unread {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} { return 0 }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { return 0 }
+    }
+  }
+  return 1
+}
+
+set removed 0
+set candidates [lmap inst [$block getInsts] {
+  if {[regexp {^sg13g2_(buf_\d+|tielo|tiehi)$} [[$inst getMaster] getName]]} { set inst } else continue
+}]
+while {[llength $candidates] > 0} {
+  set next {}
+  foreach inst $candidates {
+    if {![output_unread $inst]} continue
+    set inputs [lmap iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue
+    }]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { odb::dbNet_destroy [$iterm getNet] }
+    }
+    puts "place: removed [$inst getName] ([[$inst getMaster] getName]), whose output nothing reads"
+    odb::dbInst_destroy $inst
+    incr removed
+
+    # its driver may now drive nothing either
+    foreach net $inputs {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend next [$iterm getInst] }
+      }
+    }
+  }
+  set candidates [lmap inst $next {
+    if {[regexp {^sg13g2_(buf_\d+|tielo|tiehi)$} [[$inst getMaster] getName]]} { set inst } else continue
+  }]
+}
+puts "place: $removed cells removed that drove nothing"
 detailed_placement
 check_placement -verbose
 
