@@ -5,9 +5,9 @@ A-scan block integration
 and ten scan chains, in two speed grades. Both grades are the same routed
 layout. The 125 MHz grade differs only in its constraints and in the timing
 views written from them, because its timing ECO round found nothing to
-repair (run r05). This guide gives what you must meet when you place the
-block in the chip, and what you get from it. The figures come from runs r04,
-r05 and r08 on the layout whose ``final.def`` has SHA-256 ``bdf7e455``.
+repair (runs r05 and r09). This guide gives what you must meet when you
+place the block in the chip, and what you get from it. The figures come from
+run r09, on the layout whose ``final.def`` has SHA-256 ``80501db6``.
 
 Views
 -----
@@ -129,7 +129,7 @@ chip grid, down to the stripes           2.9%                yours
 =======================================  ==================  ==================
 
 The block's figure was measured at its workload power with ideal supplies
-on the stripes (run r04).
+on the stripes.
 
 ========================  ===========  ===========
 power on the workload     120 MHz      125 MHz
@@ -152,19 +152,18 @@ without derates, the same for both grades:
 ========  ======  ===============  ================
 clock     corner  insertion (ns)   spread (ns)
 ========  ======  ===============  ================
-core_clk  slow    1.30 to 1.51     0.21
-core_clk  typ     0.82 to 0.97     0.15
-core_clk  fast    0.55 to 0.66     0.11
-cam_clk   slow    0.86 to 0.93     0.07
-cam_clk   typ     0.57 to 0.60     0.04
-cam_clk   fast    0.40 to 0.42     0.02
+core_clk  slow    1.30 to 1.52     0.22
+core_clk  typ     0.83 to 0.98     0.15
+core_clk  fast    0.55 to 0.67     0.12
+cam_clk   slow    0.84 to 0.91     0.07
+cam_clk   typ     0.56 to 0.59     0.04
+cam_clk   fast    0.39 to 0.41     0.02
 ========  ======  ===============  ================
 
 The specification caps the insertion at 3.0 ns a clock, so that your tree
-can balance the block with its neighbours. The Liberty views give a clock
-tree path slightly below these figures (``core_clk`` 1.20 to 1.42 ns and
-``cam_clk`` 0.75 to 0.82 ns at the slow corner), because they take the
-clock pin with no input transition. ``cam_clk`` and ``core_clk`` are
+can balance the block with its neighbours. The Liberty views give the
+clock tree path as a function of the clock pin's transition, slightly below
+these figures at the smallest transition and above them at the largest. ``cam_clk`` and ``core_clk`` are
 asynchronous to each other, and every path between them inside the block
 is bounded to 8.0 ns.
 
@@ -173,7 +172,7 @@ Port timing
 
 The block was signed off with these budgets. Each counts from the mean
 clock arrival at the block's own port registers, which is the pin's clock
-plus the insertion above (``core_clk`` 1.42 ns and ``cam_clk`` 0.89 ns at
+plus the insertion above (``core_clk`` 1.42 ns and ``cam_clk`` 0.87 ns at
 the slow corner). Inputs were timed as driven by ``sg13g2_buf_2``, outputs
 with a 20 fF load.
 
@@ -196,7 +195,7 @@ every data port, resets included                   shift   its clock   10 ns in 
 
 The hold budget of every port is 0 ns. In shift mode both clocks run at
 40 ns and every port is driven and strobed 25% of the period from its
-clock. Clock to ``bin_valid`` is 2.06 ns at the slow corner, 1.29 ns at the
+clock. Clock to ``bin_valid`` is 2.05 ns at the slow corner, 1.29 ns at the
 typical and 0.86 ns at the fast, from the Liberty views at their smallest
 load.
 
@@ -265,7 +264,7 @@ Read-back
 ---------
 
 Each grade's views were read back once, in fresh sessions of the layout
-tool, as the chip will read them (``readback.rpt``, run r08):
+tool, as the chip will read them (``readback.rpt``, run r09):
 
 * The LEF, with the kit's technology and cell LEFs, gives a block macro of
   the die's size whose 95 signal pins equal the netlist's ports and
@@ -274,8 +273,9 @@ tool, as the chip will read them (``readback.rpt``, run r08):
   instantiates ``ascan`` links to the LEF macro and the Liberty cell.
 * For each corner in a session of its own, the timer read ``ascan.v`` with
   the kit's Liberty, both SDCs and that corner's SPEF. Every loaded net was
-  annotated, and the worst slack equalled sign-off's (setup +0.546 ns in
-  the base, +0.213 ns at 125 MHz, and hold +0.065 ns in both).
+  annotated, and the worst slack agreed with sign-off's within 1 ps (setup
+  +0.529 ns in the base and +0.196 ns at 125 MHz, hold +0.079 ns in both
+  against sign-off's +0.080 ns).
 
 The GDS was not read back here (sign-off's DRC and LVS ran on it), and of
 the Liberty arcs only clock to ``bin_valid`` was compared.
@@ -283,6 +283,6 @@ the Liberty arcs only clock to ``bin_valid`` was compared.
 Status
 ------
 
-The base grade is signed off (runs r04 and r07). The 125 MHz grade's
-sign-off is open on one check that its tool can't run on an unchanged
-layout (run r05). Every other check passed at 8.0 ns.
+The base grade is signed off (run r09). The 125 MHz grade's sign-off is
+open on one check that its tool can't run on an unchanged layout (runs r05
+to r09). Every other check passed at 8.0 ns.

@@ -35,6 +35,9 @@ r05    5bcfceb   6          trial 7.6 b   -0.081    -0.151   +0.101     0       
 r07    5e1d503   6          sign-off      +0.546    0.000    +0.065     0         0      48,771    911,462
 r07    5e1d503   6          sign-off 8.0  +0.213    0.000    +0.065     0         0      48,771    911,462
 r08    143290f   6          release       +0.546    0.000    +0.065     0         0      48,771    911,462
+r09    5fa5e25   6          routed        +0.596    0.000    +0.083     0         0      48,773    911,500
+r09    5fa5e25   6          sign-off      +0.529    0.000    +0.080     0         0      48,773    911,500
+r09    5fa5e25   6          sign-off 8.0  +0.196    0.000    +0.080     0         0      48,773    911,500
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
 Records:
@@ -65,3 +68,6 @@ Records:
   (R18) in the bench, the scan chain description and read-back of the
   hand-off views, the function checks of both configurations and a release
   run of the base.
+* ``r09_dead_buffers.rst``: a tie cell and three buffers that drove nothing,
+  removed in the placement stage, and both grades signed off again on the
+  new layout with their figures recorded.

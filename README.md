@@ -13,27 +13,26 @@ found nothing to repair.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run r04 (`make doc-picture`, commit
-98623dc, the same `final.def` as the 125 MHz round of r05): the BG and bank
+The picture is the routed layout of run r09 (`make doc-picture`, commit
+5fa5e25, the same `final.def` as the 125 MHz round): the BG and bank
 rows with channel 1 in the north, DISP, PHASE and the FFT delays below them,
 and the FFT and output logic in channel 2 in the south, with the camera pins
 on the west edge and the bin pins on the east edge.
 
 ## Status
 
-The 120 MHz base is **signed off**: `make signoff` from a clean checkout of
-commit 5e1d503 (run r07) ended SIGNOFF PASS for the base (29 checks, both
-modes, slow, typical and fast corners, every figure equal to those recorded
-in `runs/signoff.csv` by r04), and the project's own checks passed on the
-same layout. `signoff run --release` on the base passed on commit 143290f
-(run r08), after the tests of R16 to R18 and the hand-off views were
-added. The block is one flat level, so its timing is its flat timing.
+The 120 MHz base is **signed off**: its whole sign-off run on commit
+5fa5e25 (run r09) ended SIGNOFF PASS (29 checks, both modes, slow, typical
+and fast corners), and the project's own checks passed on the same layout.
+That layout differs from the one of runs r04 to r08 only by four cells that
+drove nothing, which the placement stage now removes. The block is one flat
+level, so its timing is its flat timing.
 
 The 125 MHz grade is **not signed off**. Its sign-off (r05, and again in
 r07) ended SIGNOFF OPEN: every check passed but `frozen`, which stops with
 "frozen.start is the final layout itself" because the round made no edit.
 That is a fault of the command and stands in `signoff/pending` as a tool
-row, tried again in r08 with the same result. The round's own count of
+row, tried again in r08 and r09 with the same result. The round's own count of
 touched cells (0) and the equal SHA-256 sums of the two DEFs stand in for
 it, and both are handed off with the grade's views.
 
@@ -42,34 +41,33 @@ review findings R12 to R15 (reset assertion and dropped packets, see
 `doc/design_review.rst` and run r04). The outline was fixed at the freeze
 (`frozen_core_um` in `flow/settings.tcl`), and the specification's locked
 limits now hold it as a goal of at most 3,654,100 um2 of die area, which
-both configurations meet (3,654,020 um2, r08). Findings R16 to R18 changed
-only the tests (run r08).
+both configurations meet (3,654,020 um2, r08 and r09). Findings R16 to R18
+changed only the tests (run r08).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, base grade | 8.333 ns (120 MHz) | setup +0.546 ns, hold +0.065 ns (worst over modes and corners) | sign-off r04, r07 |
-| core clock, speed grade | 8.0 ns (125 MHz) by ECO | setup +0.213 ns, hold +0.065 ns; ECO round made no edit | sign-off r05, r07 |
-| ECO round limits | 4% of instances, 2% of cell area, no flop, clock buffers resized only | 0 touched, 0 area, 0 flops | `eco_figures.rpt`, r05 |
-| camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r04 |
+| core clock, base grade | 8.333 ns (120 MHz) | setup +0.529 ns, hold +0.080 ns (worst over modes and corners) | sign-off r09 |
+| core clock, speed grade | 8.0 ns (125 MHz) by ECO | setup +0.196 ns, hold +0.080 ns; ECO round made no edit | sign-off r09 |
+| ECO round limits | 4% of instances, 2% of cell area, no flop, clock buffers resized only | 0 touched, 0 area, 0 flops | `eco_figures.rpt`, r09 |
+| camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r09 |
 | line interval | at most 1,088 core cycles | 1,088 at 8.333 ns and at 8.0 ns | bench workload, r08 |
 | latency, last pixel to last bin | at most 2,150 core cycles | 2,111 at 8.333 ns, 2,112 at 8.0 ns | bench workload, r08 |
-| insertion delay | at most 3.0 ns per clock | 1.51 ns `core_clk`, 0.93 ns `cam_clk` (slow, extracted, every sink) | clock check on r04, r07 |
-| skew | at most 0.6 ns per clock | 0.21 ns `core_clk`, 0.07 ns `cam_clk` (slow) | clock check on r04, r07 |
-| static IR drop | 3% per rail | 0.085% | sign-off r04 |
-| scan | chains of at most 1,000 flops, one clock each | 574 on `cam_clk`, 8 x 864 and 1 x 856 on `core_clk`; all shift, each flop at its described position | scan shift on r04, r08 |
-| utilization | 54% at RTL freeze | 55.3% placed | r04 |
-| outline | about 1.5:1; die area at most 3,654,100 um2 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die (3,654,020 um2) | r04, goal in r08 |
-| size | about 33,000 placed cells (plan) | 48,771 routed, 39,529 synthesized; planned size corrected to about 45,000 placed | runs r01, r04 |
+| insertion delay | at most 3.0 ns per clock | 1.52 ns `core_clk`, 0.91 ns `cam_clk` (slow, extracted, every sink) | clock check on r09 |
+| skew | at most 0.6 ns per clock | 0.22 ns `core_clk`, 0.07 ns `cam_clk` (slow) | clock check on r09 |
+| static IR drop | 3% per rail | 0.085% | sign-off r09 |
+| scan | chains of at most 1,000 flops, one clock each | 574 on `cam_clk`, 8 x 864 and 1 x 856 on `core_clk`; all shift, each flop at its described position | scan shift on r09 |
+| utilization | 54% at RTL freeze | 55.3% placed | r09 |
+| outline | about 1.5:1; die area at most 3,654,100 um2 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die (3,654,020 um2) | goal in r08, r09 |
+| size | about 33,000 placed cells (plan) | 48,773 routed, 39,519 synthesized; planned size corrected to about 45,000 placed | runs r01, r09 |
 | coverage | 90% of lines and branches | 100% and 99.82% | sign-off r08 |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20; 28 of 30 by the top-level bench alone, which a release counts | sign-off r08 |
-| DRC, LVS | no violation | 0, LVS matched | sign-off r04, r05, r08 |
+| DRC, LVS | no violation | 0, LVS matched | sign-off r09 |
 
-The layout figures come from the runs of r04 and r05 on commit 98623dc,
-whose layout later commits leave unchanged (`final.def` sha256 bdf7e455).
-r07 on commit 5e1d503 gave the same figures, and r08 rebuilt the same
-`final.def` on commit 9c85e11 and ran the function checks and goals of both
-configurations on commit 143290f. The ECO round of commit 5bcfceb, which
-starts from sign-off's parasitics, writes the same `final.def`.
+The layout figures come from the two sign-off runs of r09 on commit
+5fa5e25 (`final.def` sha256 80501db6, the same for both grades), recorded
+in `runs/signoff.csv`. The line interval, latency, coverage and mutants come
+from the function checks of both configurations in r08 on commit 143290f,
+whose RTL, bench and synthesis r09 left unchanged.
 
 Open:
 
@@ -89,10 +87,6 @@ Open:
 * One branch (the -j rotation's clamp at -8192) is not reached by the bench.
 * A stall sweep in the bench that catches one mutant depends on the
   pipeline's present latency (see `tb/README.rst`).
-* One repair buffer (`rebuffer171`, `sg13g2_buf_1`) drives a net with no
-  load in the routed layout. It adds load to its input net and serves no
-  function. The hand-off read-back found it, and it stays until the layout
-  is next rebuilt.
 * In test mode the reset reaches the logic at the tester's edge, so the
   reset unit test's pin-edge check fails when run in that mode (254 pin
   changes off an edge). No configured run uses it.
