@@ -11,14 +11,10 @@ Cause and fix
 
 Before scan stitching, a tie-low net held the SRAMs' BIST inputs and the
 scan inputs. Timing-driven placement buffered it. The placement stage's
-repair then replaced the buffered tie net with tie cells at its pins:
-
-.. code-block:: text
-
-   [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 2455, moved 0, removed 585 buffers behind them.
-
-It left the chain of three buffers behind one tie cell, with nothing at its
-end, from ``place.def`` on. The placement stage now removes every buffer
+repair then replaced the buffered tie net with 2,455 tie cells at its pins
+and removed 585 buffers behind them (the line is in
+``tools/log_excerpts.rst``). It left the chain of three buffers behind one
+tie cell, with nothing at its end, from ``place.def`` on. The placement stage now removes every buffer
 and tie cell whose output nothing reads, and then their drivers in turn
 (``flow/place.tcl``, commit 5fa5e25):
 
