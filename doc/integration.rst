@@ -6,8 +6,10 @@ and ten scan chains, in two speed grades. Both grades are the same routed
 layout. The 125 MHz grade differs only in its constraints and in the timing
 views written from them, because its timing ECO round found nothing to
 repair (runs r05 and r09). This guide gives what you must meet when you
-place the block in the chip, and what you get from it. The figures come from
-run r09, on the layout whose ``final.def`` has SHA-256 ``80501db6``.
+place the block in the chip, and what you get from it. The views are those
+of release 1.0 (commit 09c8595). The figures come from runs r09 and r10,
+which gave the same figures on the layout whose ``final.def`` has SHA-256
+``80501db6``.
 
 Views
 -----
@@ -264,7 +266,7 @@ Read-back
 ---------
 
 Each grade's views were read back once, in fresh sessions of the layout
-tool, as the chip will read them (``readback.rpt``, run r09):
+tool, as the chip will read them (``readback.rpt``, runs r09 and r10):
 
 * The LEF, with the kit's technology and cell LEFs, gives a block macro of
   the die's size whose 95 signal pins equal the netlist's ports and
@@ -283,6 +285,7 @@ the Liberty arcs only clock to ``bin_valid`` was compared.
 Status
 ------
 
-The base grade is signed off (run r09). The 125 MHz grade's sign-off is
-open on one check that its tool can't run on an unchanged layout (runs r05
-to r09). Every other check passed at 8.0 ns.
+The base grade is signed off (runs r09 and r10, with a release run in r10).
+The 125 MHz grade's sign-off is open on one check that its tool can't run
+on an unchanged layout (runs r05 to r10). Every other check passed at
+8.0 ns.

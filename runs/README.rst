@@ -38,6 +38,9 @@ r08    143290f   6          release       +0.546    0.000    +0.065     0       
 r09    5fa5e25   6          routed        +0.596    0.000    +0.083     0         0      48,773    911,500
 r09    5fa5e25   6          sign-off      +0.529    0.000    +0.080     0         0      48,773    911,500
 r09    5fa5e25   6          sign-off 8.0  +0.196    0.000    +0.080     0         0      48,773    911,500
+r10    09c8595   6          sign-off      +0.529    0.000    +0.080     0         0      48,773    911,500
+r10    09c8595   6          sign-off 8.0  +0.196    0.000    +0.080     0         0      48,773    911,500
+r10    09c8595   6          release       +0.529    0.000    +0.080     0         0      48,773    911,500
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
 Records:
@@ -71,3 +74,6 @@ Records:
 * ``r09_dead_buffers.rst``: a tie cell and three buffers that drove nothing,
   removed in the placement stage, and both grades signed off again on the
   new layout with their figures recorded.
+* ``r10_release_1_0.rst``: release 1.0, ``make signoff`` from a clean clone
+  of commit 09c8595 with both verdicts, the own checks, the hand-off views'
+  sums and a release run of the base.

@@ -21,18 +21,20 @@ on the west edge and the bin pins on the east edge.
 
 ## Status
 
-The 120 MHz base is **signed off**: its whole sign-off run on commit
-5fa5e25 (run r09) ended SIGNOFF PASS (29 checks, both modes, slow, typical
-and fast corners), and the project's own checks passed on the same layout.
-That layout differs from the one of runs r04 to r08 only by four cells that
-drove nothing, which the placement stage now removes. The block is one flat
-level, so its timing is its flat timing.
+The 120 MHz base is **signed off**: `make signoff` from a clean clone of
+release 1.0 (commit 09c8595, run r10) ended SIGNOFF PASS for the base (30
+checks, both modes, slow, typical and fast corners, every recorded figure
+equal to `runs/signoff.csv`), `signoff run --release` on it passed too, and
+the project's own checks passed. Its layout differs from the one of runs
+r04 to r08 only by four cells that drove nothing, which the placement stage
+now removes (r09). The block is one flat level, so its timing is its flat
+timing.
 
-The 125 MHz grade is **not signed off**. Its sign-off (r05, and again in
-r07) ended SIGNOFF OPEN: every check passed but `frozen`, which stops with
+The 125 MHz grade is **not signed off**. Its sign-off (r05, r07, r09 and
+r10) ended SIGNOFF OPEN: every check passed but `frozen`, which stops with
 "frozen.start is the final layout itself" because the round made no edit.
 That is a fault of the command and stands in `signoff/pending` as a tool
-row, tried again in r08 and r09 with the same result. The round's own count of
+row, tried again in r08 with the same result. The round's own count of
 touched cells (0) and the equal SHA-256 sums of the two DEFs stand in for
 it, and both are handed off with the grade's views.
 
@@ -41,33 +43,45 @@ review findings R12 to R15 (reset assertion and dropped packets, see
 `doc/design_review.rst` and run r04). The outline was fixed at the freeze
 (`frozen_core_um` in `flow/settings.tcl`), and the specification's locked
 limits now hold it as a goal of at most 3,654,100 um2 of die area, which
-both configurations meet (3,654,020 um2, r08 and r09). Findings R16 to R18
-changed only the tests (run r08).
+both configurations meet (3,654,020 um2). Findings R16 to R18 changed
+only the tests (run r08).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, base grade | 8.333 ns (120 MHz) | setup +0.529 ns, hold +0.080 ns (worst over modes and corners) | sign-off r09 |
-| core clock, speed grade | 8.0 ns (125 MHz) by ECO | setup +0.196 ns, hold +0.080 ns; ECO round made no edit | sign-off r09 |
-| ECO round limits | 4% of instances, 2% of cell area, no flop, clock buffers resized only | 0 touched, 0 area, 0 flops | `eco_figures.rpt`, r09 |
-| camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r09 |
-| line interval | at most 1,088 core cycles | 1,088 at 8.333 ns and at 8.0 ns | bench workload, r08 |
-| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 at 8.333 ns, 2,112 at 8.0 ns | bench workload, r08 |
-| insertion delay | at most 3.0 ns per clock | 1.52 ns `core_clk`, 0.91 ns `cam_clk` (slow, extracted, every sink) | clock check on r09 |
-| skew | at most 0.6 ns per clock | 0.22 ns `core_clk`, 0.07 ns `cam_clk` (slow) | clock check on r09 |
-| static IR drop | 3% per rail | 0.085% | sign-off r09 |
-| scan | chains of at most 1,000 flops, one clock each | 574 on `cam_clk`, 8 x 864 and 1 x 856 on `core_clk`; all shift, each flop at its described position | scan shift on r09 |
-| utilization | 54% at RTL freeze | 55.3% placed | r09 |
-| outline | about 1.5:1; die area at most 3,654,100 um2 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die (3,654,020 um2) | goal in r08, r09 |
-| size | about 33,000 placed cells (plan) | 48,773 routed, 39,519 synthesized; planned size corrected to about 45,000 placed | runs r01, r09 |
-| coverage | 90% of lines and branches | 100% and 99.82% | sign-off r08 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20; 28 of 30 by the top-level bench alone, which a release counts | sign-off r08 |
-| DRC, LVS | no violation | 0, LVS matched | sign-off r09 |
+| core clock, base grade | 8.333 ns (120 MHz) | setup +0.529 ns, hold +0.080 ns (worst over modes and corners) | sign-off r10 |
+| core clock, speed grade | 8.0 ns (125 MHz) by ECO | setup +0.196 ns, hold +0.080 ns; ECO round made no edit | sign-off r10 |
+| ECO round limits | 4% of instances, 2% of cell area, no flop, clock buffers resized only | 0 touched, 0 area, 0 flops | `eco_figures.rpt`, r10 |
+| camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r10 |
+| line interval | at most 1,088 core cycles | 1,088 at 8.333 ns and at 8.0 ns | bench workload, sign-off r10 |
+| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 at 8.333 ns, 2,112 at 8.0 ns | bench workload, sign-off r10 |
+| insertion delay | at most 3.0 ns per clock | 1.52 ns `core_clk`, 0.91 ns `cam_clk` (slow, extracted, every sink) | clock check on r10 |
+| skew | at most 0.6 ns per clock | 0.22 ns `core_clk`, 0.07 ns `cam_clk` (slow) | clock check on r10 |
+| static IR drop | 3% per rail | 0.085% | sign-off r10 |
+| scan | chains of at most 1,000 flops, one clock each | 574 on `cam_clk`, 8 x 864 and 1 x 856 on `core_clk`; all shift, each flop at its described position | scan shift on r10 |
+| utilization | 54% at RTL freeze | 55.3% placed | r10 |
+| outline | about 1.5:1; die area at most 3,654,100 um2 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die (3,654,020 um2) | goal in r10 |
+| size | about 33,000 placed cells (plan) | 48,773 routed, 39,519 synthesized; planned size corrected to about 45,000 placed | runs r01, r10 |
+| coverage | 90% of lines and branches | 100% and 99.82% | sign-off r10 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20; 28 of 30 by the top-level bench alone, which a release counts | sign-off r10 |
+| DRC, LVS | no violation | 0, LVS matched | sign-off r10 |
 
-The layout figures come from the two sign-off runs of r09 on commit
-5fa5e25 (`final.def` sha256 80501db6, the same for both grades), recorded
-in `runs/signoff.csv`. The line interval, latency, coverage and mutants come
-from the function checks of both configurations in r08 on commit 143290f,
-whose RTL, bench and synthesis r09 left unchanged.
+Every figure of the table comes from run r10 on commit 09c8595, the
+release: `make signoff` from a clean clone, whose two sign-off runs gave
+the figures that r09 recorded in `runs/signoff.csv` (`final.def` sha256
+80501db6, the same for both grades).
+
+## Release 1.0
+
+Release 1.0 is commit 09c8595. From a clean clone of it, `make signoff`
+took 1 h 19 min (run r10) and wrote both grades' hand-off views:
+
+| grade | verdict | stand-in |
+|---|---|---|
+| 120 MHz base | SIGNOFF PASS, and SIGNOFF PASS with `--release` | |
+| 125 MHz | SIGNOFF OPEN, on the `frozen` tool row alone | the round's own count (0 cells touched) and the equal DEF sums, handed off with the views |
+
+The 125 MHz grade can't pass a release run while its tool row is open, so
+it is not signed off. The other open items follow, each with its reason.
 
 Open:
 
@@ -103,16 +117,17 @@ in the simulator, runs `signoff run signoff/ascan.toml --only
 lock,design,bench,coverage,mutants`, synthesizes and places the block, holds
 the placed design to the floorplan and scan targets, proves the placed
 netlist equal to the RTL, runs `signoff run --early` on the placed DEF, and
-runs the four-state and scan shift simulations. It took 6 min 23 s on a
-fresh clone of commit 5e1d503.
+runs the four-state and scan shift simulations. It took 3 min 36 s on a
+fresh clone of commit 09c8595.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 project's own checks (floorplan, clock insertion and skew over every sink,
 scan shift, four-state), then the sign-off command whole on the base, and the
 clock check again on the extracted parasitics. It then runs the 125 MHz ECO
 round (`make eco`), the own checks and the sign-off command on its layout,
-and writes the hand-off views of both grades. Each sign-off run takes about
-an hour, most of it in DRC, and the whole target took 2 h 27 min in r07.
+and writes the hand-off views of both grades. Each sign-off run takes
+about 40 minutes here, most of it in DRC, and the whole target took
+1 h 19 min in r10.
 
 The hand-off views (`make handoff`, and `make handoff-eco` for the 125 MHz
 grade) go to `build/ascan/handoff/` and `build/ascan125/handoff/`: GDS, a LEF
