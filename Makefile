@@ -18,7 +18,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
 
-.PHONY: all ci own-checks eco handoff handoff-eco test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
+.PHONY: all ci own-checks eco handoff handoff-eco power-split power-split-eco test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
   cts route final gds routed-picture signoff signoff-quick clean FORCE
 all: place picture check-floorplan
 
@@ -213,6 +213,16 @@ doc/images/routed.png: $(LAYOUT_DIR)/routed.png
 
 doc-picture: doc/images/routed.png
 
+# workload power by part, from a sign-off run's power table and the routed netlist
+$(BUILD)/signoff/power_split.rpt: $(BUILD)/signoff/power/instances.tsv $(LAYOUT_DIR)/final.v scripts/power_split.py
+	python3 scripts/power_split.py --instances $< --netlist $(LAYOUT_DIR)/final.v --out $@ --label "the 120 MHz base"
+
+$(ECO_BUILD)/signoff/power_split.rpt: $(ECO_BUILD)/signoff/power/instances.tsv $(ECO_LAYOUT_DIR)/final.v scripts/power_split.py
+	python3 scripts/power_split.py --instances $< --netlist $(ECO_LAYOUT_DIR)/final.v --out $@ --label "the 125 MHz grade"
+
+power-split: $(BUILD)/signoff/power_split.rpt
+power-split-eco: $(ECO_BUILD)/signoff/power_split.rpt
+
 # checks
 check-floorplan: $(LAYOUT_DIR)/place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
@@ -260,7 +270,7 @@ signoff: own-checks
 	signoff run signoff/ascan125.toml --out $(ECO_BUILD)/signoff
 	$(MAKE) clock-check CHECK_LAYOUT=$(ECO_LAYOUT_DIR)/final.def \
 	  CHECK_SPEF='$(ECO_BUILD)/signoff/parasitics/{library_corner}.spef'
-	$(MAKE) handoff handoff-eco
+	$(MAKE) handoff handoff-eco power-split power-split-eco
 	$(MAKE) scan-shift CHECK_LAYOUT=$(LAYOUT_DIR)/final.def CHECK_NETLIST=$(BUILD)/handoff/ascan.v \
 	  CHECK_CHAINS=$(BUILD)/handoff/ascan_scan.txt
 	$(MAKE) scan-shift CHECK_LAYOUT=$(ECO_LAYOUT_DIR)/final.def CHECK_NETLIST=$(ECO_BUILD)/handoff/ascan.v \
