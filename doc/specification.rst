@@ -238,13 +238,31 @@ constraints.
 FFT delays
 ~~~~~~~~~~
 
-The delays of 512, 256 and 128 words are two-port SRAMs of 28-bit words
+Every delay word is 30 bits: 28 of data and the ``valid`` and ``first``
+flags. The delays of 512, 256 and 128 words are two-port SRAMs
 (FFT_D512, FFT_D256, FFT_D128); the delays of 64 down to 1 word are flops.
 An SRAM delay of ``D`` words is a ring of ``D - k`` words, where ``k`` counts
 the registers in the loop, the capture register at the pins among them, so
 that a sample meets its partner exactly ``D`` advances later. The ring reads
 the address after the one it writes, so its ports never meet on one address.
-Ring pointers run freely from reset and are never restarted. The line's
+Ring pointers run freely from reset and are never restarted. The SRAM rings
+mask the flags of an address until it has been written once after reset.
+
+A flop delay of 4 words or more is a gated ring of ``D - 1`` words and an
+output register. Each word has its own clock gate, enabled by ``advance``
+and its bit of a one-hot write pointer, so one word is clocked per advance
+instead of the whole delay. The pointer steps only with ``advance``, starts
+at word 0 after reset and is never restarted. The word under the pointer is
+the oldest. It is read through an AND-OR select on the pointer into the
+output register in the same advance in which it is overwritten, so the
+delay stays exactly ``D`` advances and only two select lines change per
+advance. The flags of every word and of the output register are reset, so
+no valid word leaves a delay after power-up or a core reset in mid-line
+until the line has been written again. The delays of 2 and 1 words stay
+shift registers behind one gate, because a ring of one word clocks as many
+flops per advance as the shift register and adds a gate. The threshold of 4
+words comes from trial rings of each depth, synthesized alone and run on
+the workload's stream at each stage (run r12). The line's
 ``first`` flag restarts each stage's butterfly and rotation counters. Between
 lines the dispersion stage feeds zeros marked invalid, so a line is flushed
 without waiting for the next, and the next line may start in any cycle. The
@@ -357,6 +375,8 @@ unknown value of a last flop without reset. Clock gates are ``sg13g2_slgcp_1`` b
 the ``clock_gate`` wrapper with ``scan_en`` on their test enable, so every
 gated flop shifts. The FFT's flop delays, the FIFO and the configuration
 registers are gated by their enables, which also removes their hold muxes.
+The ring words of the flop delays (about 120 gates) shift the same way,
+because ``scan_en`` opens every word's gate.
 
 Timing budgets
 --------------
@@ -394,6 +414,9 @@ the core's width at 2,270.88 um, and the height follows from the area (1,557
 um at the first placement, an outline of 1.46:1). The outline is fixed at RTL
 freeze from the measured area at 54%, keeping this arrangement. Macros
 are not rotated, and their pins, all on one long edge, face a logic channel.
+The gated rings of the FFT's flop delays came after the freeze and added
+about 0.04 mm2 of cells in the same outline, so the placed utilization is
+reported against the 54% at which the outline was fixed.
 
 ==================  ============================  ================================================
 row, south first    orientation, pins face        west to east

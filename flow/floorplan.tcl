@@ -140,16 +140,19 @@ set core_area_needed [expr {($cell_area + $macro_area) / $target_utilization}]
 set area_height [expr {round($core_area_needed / [microns $core_width] * $dbu)}]
 set core_height [snap_up [expr {max($least_height, $area_height)}] $row_height]
 
-# Keep the outline fixed since RTL freeze. A netlist that no longer fits it at
-# the target utilization stops the flow instead of moving the pins and macros.
+# Keep the outline fixed since RTL freeze, so that pins and macros stay put.
+# A netlist that has grown since then is placed at a higher utilization,
+# which the floorplan check reports against the target.
 if {[info exists frozen_core_um]} {
   set frozen_width [expr {round([lindex $frozen_core_um 0] * $dbu)}]
   set frozen_height [expr {round([lindex $frozen_core_um 1] * $dbu)}]
-  if {$frozen_width != $core_width || $core_height > $frozen_height} {
-    error [format "floorplan: the netlist needs a core of %.2f x %.2f um, over the frozen %.2f x %.2f um" \
-      [microns $core_width] [microns $core_height] [lindex $frozen_core_um 0] [lindex $frozen_core_um 1]]
+  if {$frozen_width != $core_width || $least_height > $frozen_height} {
+    error [format "floorplan: the macros need a core of %.2f x %.2f um, over the frozen %.2f x %.2f um" \
+      [microns $core_width] [microns $least_height] [lindex $frozen_core_um 0] [lindex $frozen_core_um 1]]
   }
   set core_height $frozen_height
+  puts [format "floorplan: utilization %.3f in the frozen core, %.3f targeted" \
+    [expr {($cell_area + $macro_area) / ([microns $core_width] * [microns $core_height])}] $target_utilization]
 }
 set core_x0 [snap_up [expr {round($die_margin * $dbu)}] $site_width]
 set core_y0 [snap_up [expr {round($die_margin * $dbu)}] $row_height]

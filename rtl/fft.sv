@@ -21,6 +21,9 @@ module fft (
   output logic [13:0] out_im
 );
 
+  // Delays of this depth and more are gated rings, shorter ones shift registers.
+  localparam int RING_MIN_DEPTH = 4;
+
   // Stage s reads stage[s-1] and writes stage[s] after its rotation.
   logic        stage_valid [11];
   logic        stage_first [11];
@@ -68,7 +71,8 @@ module fft (
     // delays of 64 words and less in flops
     if (s >= 4) begin : g_flops
       fft_delay #(
-        .DEPTH (1 << (10 - s))
+        .DEPTH          (1 << (10 - s)),
+        .RING_MIN_DEPTH (RING_MIN_DEPTH)
       ) u_delay (
         .clk       (clk),
         .rst_n     (rst_n),
