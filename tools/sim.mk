@@ -18,6 +18,8 @@ UNIT_RUNS := \
   interpolator_t7|tests/units/datapath/interpolator_t7.f|tb_interpolator| \
   dispersion|tests/units/datapath/dispersion.f|tb_dispersion| \
   fft|tests/units/fft/fft.f|fft_tb|+cases=tests/cases/fft \
+  delay_ring|tests/units/fft/delay.f|delay_tb| \
+  delay_shift|tests/units/fft/delay.f|delay_shift_tb| \
   cam_seed1|tests/units/cam/cam_tb.f|cam_tb|+vectors=tests/cases/cam/seed1 \
   cam_seed2|tests/units/cam/cam_tb.f|cam_tb|+vectors=tests/cases/cam/seed2 \
   reset|tests/units/reset/reset.f|reset_tb|
