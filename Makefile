@@ -17,6 +17,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/trial.mk
 
 .PHONY: all ci own-checks eco handoff handoff-eco power-split power-split-eco test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
   cts route final gds routed-picture signoff signoff-quick clean FORCE

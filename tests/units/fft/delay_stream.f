@@ -1,0 +1,2 @@
+-f tb/files.f
+tests/units/fft/delay_stream_probe.sv
