@@ -45,5 +45,10 @@ for index in tops[0].each_child_cell():
 if empty:
     raise RuntimeError(f"gds: no layout for {sorted(empty)}")
 
-layout.write(gds_file)
+# Leave the time of writing out of the library and cell headers, so that a
+# rebuild of the same layout gives the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}, {layout.cells()} cells")
