@@ -9,6 +9,9 @@ specification carries its fix. R11 was found while the packet format was
 written down, and was reviewed the same way. R12 to R15 come from a second
 reading of the plan against the requirements, after the first full pass,
 and R16 to R18 from a reading of the routed design, its tests and runs.
+R19 and R20 come from a reading of release 1.0, and R21 to R23 from the
+review of the power revision (the FFT's flop delays as gated rings)
+against the rest of the design.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +219,58 @@ and R16 to R18 from a reading of the routed design, its tests and runs.
        them, and a packet with the rise in the next cycle, which is kept.
        All pass, and the model's cut and boundary cases each failed on a
        wrong model.
+   * - R19
+     - The two grades of release 1.0 had equal DEFs (80501db6) but
+       different GDS sums, and a rebuild gave a third: the GDS writer
+       stamped the time of writing into the library header, so no rebuild
+       repeated the hand-off sums.
+     - low
+     - The GDS is written without time stamps. The SPEFs still carry the
+       extractor's ``*DATE`` line, which the integration notes name.
+     - The release 1.0 DEF written to GDS twice gave one sum (1169c19b).
+       In run r13 both grades' GDS files, written from equal DEFs, have one
+       sum (bea29909).
+   * - R20
+     - Not a fault. Sign-off's split of release 1.0's 100.2 mW (SRAMs
+       36.9, sequential 41.0, clock tree 12.8, combinational 9.5) pointed
+       at the FFT's flop delays, 3,810 flops shifting on every advance.
+       Summed by part, they draw 29.1 mW with their share of the tree, 29%
+       of the block.
+     - note
+     - The delays of 4 words and more become gated rings (release 1.1),
+       with both grades signed off again.
+     - Run r11 (power by part of release 1.0), run r13 (the same table
+       after the change).
+   * - R21
+     - The plan gave the delay words as 28 bits in one place and 30 in
+       another, and said nothing of stale flags in a ring after a core
+       reset in mid-line: words flagged valid, one of them with the
+       ``first`` flag, would reach the FIFO as a line if they came out
+       unmasked.
+     - medium
+     - One word format of 30 bits in the specification. The flags of every
+       ring word and of the output register are reset.
+     - Delay unit testbench: six mid-line core resets with the delays full
+       of valid words, and an access in the first cycle after each, count
+       888 words leaving with no flag set before they were written again;
+       it failed on copies without the word or output flag reset. The
+       locked ``core_reset`` run passes as it is.
+   * - R22
+     - The select trees, gates and write-bus buffers add cells inside the
+       fixed outline, so the utilization rises from 55.3% towards 58%, near
+       or past the floorplan check's band of 54% +- 3 points.
+     - medium
+     - AND-OR select on the one-hot pointer, rings only from 4 words. The
+       outline and the band stay as they are.
+     - Trial rings counted before the change (run r12, 3,470 more cells at
+       synthesis). The placed utilization is 56.8%, inside the band (run
+       r13).
+   * - R23
+     - The first estimate of 25 mW counted power that the rings keep: the
+       write bus still reaches every word's D pin, the gates take every
+       clock edge and the select lines toggle.
+     - low
+     - The threshold depth comes from trial rings measured on the
+       workload's stream, not from the shift registers' power alone.
+     - Run r12: rings save 38% at 4 words and lose 4% at 2, so the
+       threshold is 4. Run r13 gives the saving on the layout.

@@ -18,7 +18,10 @@ Views
 and those of the 125 MHz grade to ``build/ascan125/handoff/``. You can
 rebuild either set alone with ``make handoff`` or ``make handoff-eco`` once
 that grade's sign-off run has left its parasitics. ``SHA256SUMS`` in each
-folder lists every file.
+folder lists every file. The GDS is written without time stamps, so a
+rebuild of the same layout gives the same GDS sum. The SPEF files keep the
+extractor's ``*DATE`` line, so their sums differ from run to run even where
+the parasitics are equal.
 
 =========================  ===============================================================
 file                       contents
@@ -126,7 +129,7 @@ block and the chip add up, so the limit is shared out:
 =======================================  ==================  ==================
 share of the 3% per rail                 allowed             measured
 =======================================  ==================  ==================
-inside the block, from the stripes       0.1%                0.085% (1.02 mV)
+inside the block, from the stripes       0.1%                0.074% (0.89 mV) at 125 MHz
 chip grid, down to the stripes           2.9%                yours
 =======================================  ==================  ==================
 
@@ -136,9 +139,9 @@ on the stripes.
 ========================  ===========  ===========
 power on the workload     120 MHz      125 MHz
 ========================  ===========  ===========
-total, typical corner     100.2 mW     104.4 mW
+total, typical corner     81.0 mW      84.4 mW
 SRAMs                     36.9 mW      38.5 mW
-clock tree                12.8 mW      13.3 mW
+clock tree                8.4 mW       8.7 mW
 ========================  ===========  ===========
 
 The workload is the testbench's sustained run, one line every 1,088 core
@@ -154,12 +157,12 @@ without derates, the same for both grades:
 ========  ======  ===============  ================
 clock     corner  insertion (ns)   spread (ns)
 ========  ======  ===============  ================
-core_clk  slow    1.30 to 1.52     0.22
-core_clk  typ     0.83 to 0.98     0.15
-core_clk  fast    0.55 to 0.67     0.12
-cam_clk   slow    0.84 to 0.91     0.07
-cam_clk   typ     0.56 to 0.59     0.04
-cam_clk   fast    0.39 to 0.41     0.02
+core_clk  slow    1.22 to 1.47     0.24
+core_clk  typ     0.77 to 0.95     0.18
+core_clk  fast    0.50 to 0.64     0.14
+cam_clk   slow    0.80 to 0.87     0.06
+cam_clk   typ     0.52 to 0.57     0.05
+cam_clk   fast    0.36 to 0.40     0.04
 ========  ======  ===============  ================
 
 The specification caps the insertion at 3.0 ns a clock, so that your tree
@@ -174,7 +177,7 @@ Port timing
 
 The block was signed off with these budgets. Each counts from the mean
 clock arrival at the block's own port registers, which is the pin's clock
-plus the insertion above (``core_clk`` 1.42 ns and ``cam_clk`` 0.87 ns at
+plus the insertion above (``core_clk`` 1.39 ns and ``cam_clk`` 0.85 ns at
 the slow corner). Inputs were timed as driven by ``sg13g2_buf_2``, outputs
 with a 20 fF load.
 

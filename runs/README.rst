@@ -41,6 +41,11 @@ r09    5fa5e25   6          sign-off 8.0  +0.196    0.000    +0.080     0       
 r10    09c8595   6          sign-off      +0.529    0.000    +0.080     0         0      48,773    911,500
 r10    09c8595   6          sign-off 8.0  +0.196    0.000    +0.080     0         0      48,773    911,500
 r10    09c8595   6          release       +0.529    0.000    +0.080     0         0      48,773    911,500
+r13    1f6aa37   6          placement     -0.259    -1.954   -0.66      not run   no     50,977    928,369
+r13    1f6aa37   6          clock tree    +0.647    0.000    +0.052     not run   no     53,067    963,512
+r13    1f6aa37   6          routed        +0.740    0.000    +0.084     0         0      53,204    965,067
+r13    1f6aa37   6          sign-off      +0.684    0.000    +0.052     0         0      53,204    965,067
+r13    1f6aa37   6          sign-off 8.0  +0.351    0.000    +0.052     0         0      53,204    965,067
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
 Records:
@@ -77,3 +82,12 @@ Records:
 * ``r10_release_1_0.rst``: release 1.0, ``make signoff`` from a clean clone
   of commit 09c8595 with both verdicts, the own checks, the hand-off views'
   sums and a release run of the base.
+* ``r11_power_by_part.rst``: release 1.0's workload power summed by part of
+  the design, where the FFT's flop delays draw 29% of the block. It changed
+  no layout, so it has no row.
+* ``r12_trial_rings.rst``: trial rings and shift registers of each depth,
+  synthesized alone and measured on the workload's stream, which set the
+  ring threshold at 4 words. No row, for the same reason.
+* ``r13_gated_rings.rst``: the flop delays as gated rings, the new base
+  and the 125 MHz round signed off whole with their figures recorded, and
+  the power by part before and after.

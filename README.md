@@ -7,88 +7,95 @@ background, resamples each line to linear wavenumber with a windowed-sinc
 interpolator, multiplies it by a dispersion phasor, transforms it with a
 1,024-point streaming FFT and sends the 512 positive-depth bins as log2 of
 the squared magnitude to the DMA engine on `core_clk`. It holds ten SRAMs
-and about 48,800 standard cells. The base grade closes at 120 MHz, and the
+and about 53,200 standard cells. The base grade closes at 120 MHz, and the
 125 MHz grade is the same routed database after a timing ECO round, which
 found nothing to repair.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run r09 (`make doc-picture`, commit
-5fa5e25, the same `final.def` as the 125 MHz round): the BG and bank
+The picture is the routed layout of run r13 (`make doc-picture`, commit
+1f6aa37, the same `final.def` as the 125 MHz round): the BG and bank
 rows with channel 1 in the north, DISP, PHASE and the FFT delays below them,
 and the FFT and output logic in channel 2 in the south, with the camera pins
 on the west edge and the bin pins on the east edge.
 
 ## Status
 
-The 120 MHz base is **signed off**: `make signoff` from a clean clone of
-release 1.0 (commit 09c8595, run r10) ended SIGNOFF PASS for the base (30
-checks, both modes, slow, typical and fast corners, every recorded figure
-equal to `runs/signoff.csv`), `signoff run --release` on it passed too, and
-the project's own checks passed. Its layout differs from the one of runs
-r04 to r08 only by four cells that drove nothing, which the placement stage
-now removes (r09). The block is one flat level, so its timing is its flat
-timing.
+The 120 MHz base is **signed off**: its whole sign-off run on the revised
+RTL (run r13) ended SIGNOFF PASS (29 checks, both modes, slow, typical and
+fast corners), and the project's own checks passed. The block is one flat
+level, so its timing is its flat timing.
 
-The 125 MHz grade is **not signed off**. Its sign-off (r05, r07, r09 and
-r10) ended SIGNOFF OPEN: every check passed but `frozen`, which stops with
+The 125 MHz grade is **not signed off**. Its sign-off (r05, r07 to r10 and
+r13) ended SIGNOFF OPEN: every check passed but `frozen`, which stops with
 "frozen.start is the final layout itself" because the round made no edit.
 That is a fault of the command and stands in `signoff/pending` as a tool
-row, tried again in r08 with the same result. The round's own count of
-touched cells (0) and the equal SHA-256 sums of the two DEFs stand in for
-it, and both are handed off with the grade's views.
+row. The round's own count of touched cells (0) and the equal SHA-256 sums
+of the two DEFs stand in for it, and both are handed off with the grade's
+views.
 
-The RTL was frozen at commit a5d28f1 and changed once since, at 8c21446, for
-review findings R12 to R15 (reset assertion and dropped packets, see
-`doc/design_review.rst` and run r04). The outline was fixed at the freeze
-(`frozen_core_um` in `flow/settings.tcl`), and the specification's locked
-limits now hold it as a goal of at most 3,654,100 um2 of die area, which
-both configurations meet (3,654,020 um2). Findings R16 to R18 changed
-only the tests (run r08).
+The RTL was frozen at commit a5d28f1, changed at 8c21446 for review findings
+R12 to R15 (run r04), and changed again at 8790e95, which is the new RTL
+freeze: the FFT's flop delays of 64 to 4 words became gated rings. The
+reason is the power report of release 1.0 (run r11), in which those delays
+drew 29% of the block's 100.2 mW. The rings took the block to 81.0 mW (run
+r13, findings R20 to R23 in `doc/design_review.rst`). The outline was fixed
+at the first freeze (`frozen_core_um` in `flow/settings.tcl`) and the
+specification's locked limits hold it as a goal of at most 3,654,100 um2 of
+die area, which both configurations meet (3,654,020 um2).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, base grade | 8.333 ns (120 MHz) | setup +0.529 ns, hold +0.080 ns (worst over modes and corners) | sign-off r10 |
-| core clock, speed grade | 8.0 ns (125 MHz) by ECO | setup +0.196 ns, hold +0.080 ns; ECO round made no edit | sign-off r10 |
-| ECO round limits | 4% of instances, 2% of cell area, no flop, clock buffers resized only | 0 touched, 0 area, 0 flops | `eco_figures.rpt`, r10 |
-| camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r10 |
-| line interval | at most 1,088 core cycles | 1,088 at 8.333 ns and at 8.0 ns | bench workload, sign-off r10 |
-| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 at 8.333 ns, 2,112 at 8.0 ns | bench workload, sign-off r10 |
-| insertion delay | at most 3.0 ns per clock | 1.52 ns `core_clk`, 0.91 ns `cam_clk` (slow, extracted, every sink) | clock check on r10 |
-| skew | at most 0.6 ns per clock | 0.22 ns `core_clk`, 0.07 ns `cam_clk` (slow) | clock check on r10 |
-| static IR drop | 3% per rail | 0.085% | sign-off r10 |
-| scan | chains of at most 1,000 flops, one clock each | 574 on `cam_clk`, 8 x 864 and 1 x 856 on `core_clk`; all shift, each flop at its described position | scan shift on r10 |
-| utilization | 54% at RTL freeze | 55.3% placed | r10 |
-| outline | about 1.5:1; die area at most 3,654,100 um2 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die (3,654,020 um2) | goal in r10 |
-| size | about 33,000 placed cells (plan) | 48,773 routed, 39,519 synthesized; planned size corrected to about 45,000 placed | runs r01, r10 |
-| coverage | 90% of lines and branches | 100% and 99.82% | sign-off r10 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20; 28 of 30 by the top-level bench alone, which a release counts | sign-off r10 |
-| DRC, LVS | no violation | 0, LVS matched | sign-off r10 |
+| core clock, base grade | 8.333 ns (120 MHz) | setup +0.684 ns, hold +0.052 ns (worst over modes and corners) | sign-off r13 |
+| core clock, speed grade | 8.0 ns (125 MHz) by ECO | setup +0.351 ns, hold +0.052 ns; ECO round made no edit | sign-off r13 |
+| ECO round limits | 4% of instances, 2% of cell area, no flop, clock buffers resized only | 0 touched, 0 area, 0 flops | `eco_figures.rpt`, r13 |
+| camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r13 |
+| line interval | at most 1,088 core cycles | 1,088 at 8.333 ns and at 8.0 ns | bench workload, sign-off r13 |
+| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 at 8.333 ns, 2,112 at 8.0 ns | bench workload, sign-off r13 |
+| insertion delay | at most 3.0 ns per clock | 1.47 ns `core_clk`, 0.87 ns `cam_clk` (slow, extracted, every sink) | clock check on r13 |
+| skew | at most 0.6 ns per clock | 0.24 ns `core_clk`, 0.06 ns `cam_clk` (slow) | clock check on r13 |
+| static IR drop | 3% per rail | 0.071% | sign-off r13 |
+| scan | chains of at most 1,000 flops, one clock each | 574 on `cam_clk`, 8 x 877 and 1 x 871 on `core_clk`; all shift | scan shift on r13 |
+| utilization | 54% at RTL freeze | 56.8% placed (own check, band 51% to 57%); 57.8% routed by sign-off's count | r13 |
+| outline | about 1.5:1; die area at most 3,654,100 um2 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die (3,654,020 um2) | goal in r13 |
+| size | about 33,000 placed cells (plan) | 53,204 routed, 43,135 synthesized; planned size corrected to about 45,000 placed before the rings | runs r01, r13 |
+| power | none | 81.0 mW at 120 MHz, 84.4 mW at 125 MHz (typical, workload) | sign-off r13 |
+| coverage | 90% of lines and branches | 100% and 99.83% | sign-off r13 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20; 28 of 30 by the top-level bench alone, which a release counts | sign-off r13 |
+| DRC, LVS | no violation | 0, LVS matched | sign-off r13 |
 
-Every figure of the table comes from run r10 on commit 09c8595, the
-release: `make signoff` from a clean clone, whose two sign-off runs gave
-the figures that r09 recorded in `runs/signoff.csv` (`final.def` sha256
-80501db6, the same for both grades).
+Every figure of the table comes from run r13 on commit 1f6aa37, whose two
+sign-off runs recorded them in `runs/signoff.csv` (`final.def` sha256
+5619d7b2, the same for both grades).
 
-## Release 1.0
+## Power revision
 
-Release 1.0 is commit 09c8595. From a clean clone of it, `make signoff`
-took 1 h 19 min (run r10) and wrote both grades' hand-off views:
+The delays of 64 to 4 words of FFT stages 4 to 10 are gated rings: one word
+is clocked per advance instead of the whole delay (see
+`doc/specification.rst`). Power on the workload at the typical corner, by
+part with each part's share of the clock tree (`make power-split`):
 
-| grade | verdict | stand-in |
+| part | release 1.0 (r11) | revision (r13) |
 |---|---|---|
-| 120 MHz base | SIGNOFF PASS, and SIGNOFF PASS with `--release` | |
-| 125 MHz | SIGNOFF OPEN, on the `frozen` tool row alone | the round's own count (0 cells touched) and the equal DEF sums, handed off with the views |
-
-The 125 MHz grade can't pass a release run while its tool row is open, so
-it is not signed off. The other open items follow, each with its reason.
+| FFT flop delays, 64 to 1 words | 29.1 mW | 10.5 mW |
+| FFT, other logic | 18.0 mW | 17.5 mW |
+| FFT SRAM delays | 23.9 mW | 23.9 mW |
+| interpolator, k-remap, dispersion, output, control | 17.0 mW | 17.1 mW |
+| cam side, banks and BG | 12.1 mW | 12.1 mW |
+| total, 120 MHz | 100.2 mW | 81.0 mW |
+| total, 125 MHz | 104.4 mW | 84.4 mW |
+| routed cells | 48,773 | 53,204 |
+| cell area | 911,500 um2 | 965,067 um2 |
+| utilization, placed and routed | 55.3%, 56.3% | 56.8%, 57.8% |
+| setup at 8.333 ns and 8.0 ns | +0.529, +0.196 ns | +0.684, +0.351 ns |
+| hold | +0.080 ns | +0.052 ns |
 
 Open:
 
 * The 125 MHz grade's `frozen` check (tool row, above).
 * Sign-off's DRC notes that density rules were not run. The GDS has no
   metal fill, which is left to the chip (see `doc/integration.rst`).
-* Sign-off's `rtl` check rests 324 of 28,102 compare points (the dispersion
+* Sign-off's `rtl` check rests 320 of 28,459 compare points (the dispersion
   products) on random cycles rather than a proof. The placed netlist is
   proved equal to the RTL by the equivalence target.
 * Two mutants survive every bench. `u_cam_ingest.out_tag` never reset and
@@ -104,6 +111,16 @@ Open:
 * In test mode the reset reaches the logic at the tester's edge, so the
   reset unit test's pin-edge check fails when run in that mode (254 pin
   changes off an edge). No configured run uses it.
+* Sign-off's utilization, which counts the trees and repair buffers, is
+  57.8%, above the floorplan check's band. The check holds the placed
+  design (56.8%) and the band stays as it is.
+* The ring power was measured at full rate. Stalls were not measured.
+
+## Release 1.0
+
+Release 1.0 is commit 09c8595 (tag `release-1.0`), signed off at 120 MHz
+in run r10 and still buildable from that commit. Its figures are in
+`runs/r10_release_1_0.rst`.
 
 ## Use
 
@@ -117,17 +134,17 @@ in the simulator, runs `signoff run signoff/ascan.toml --only
 lock,design,bench,coverage,mutants`, synthesizes and places the block, holds
 the placed design to the floorplan and scan targets, proves the placed
 netlist equal to the RTL, runs `signoff run --early` on the placed DEF, and
-runs the four-state and scan shift simulations. It took 3 min 36 s on a
-fresh clone of commit 09c8595.
+runs the four-state and scan shift simulations. It took 3 min 23 s on a
+fresh clone of commit 6657538.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 project's own checks (floorplan, clock insertion and skew over every sink,
 scan shift, four-state), then the sign-off command whole on the base, and the
 clock check again on the extracted parasitics. It then runs the 125 MHz ECO
 round (`make eco`), the own checks and the sign-off command on its layout,
-and writes the hand-off views of both grades. Each sign-off run takes
-about 40 minutes here, most of it in DRC, and the whole target took
-1 h 19 min in r10.
+writes the hand-off views of both grades and sums the power of each by part
+(`make power-split`). Each sign-off run takes about 35 minutes here, most
+of it in DRC, and the whole target took 1 h 19 min in r10.
 
 The hand-off views (`make handoff`, and `make handoff-eco` for the 125 MHz
 grade) go to `build/ascan/handoff/` and `build/ascan125/handoff/`: GDS, a LEF
@@ -168,7 +185,7 @@ synthesis and layout; runs repeat exactly at a fixed count. Outputs go to
 | `tests/` | unit testbenches, the case generator, generated cases |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout stages and their settings |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the power split and the ring trial |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script, versions |
