@@ -29,19 +29,29 @@ proc is_buffer {inst} {
   regexp {^sg13g2_(buf|dlygate)\w*$} [[$inst getMaster] getName]
 }
 
-# Walk back from a net through buffers and clock gates to the input port that
-# drives it, and return "" where any other cell drives it.
+proc is_inverter {inst} {
+  regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]
+}
+
+# Walk back from a net through buffers, inverter pairs and clock gates to the
+# input port that drives it, and return "" where any other cell drives it or
+# an odd number of inverters stands between. Timing repair splits long nets
+# such as scan_en with inverter pairs.
 proc port_behind {net} {
+  set inverted 0
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} { return "" }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+      if {[$bterm getIoType] eq "INPUT"} { return [expr {$inverted ? "" : [$bterm getName]}] }
     }
     set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
     if {[llength $drivers] != 1} { return "" }
     set inst [[lindex $drivers 0] getInst]
     set master_name [[$inst getMaster] getName]
     if {[is_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[is_inverter $inst]} {
+      set inverted [expr {!$inverted}]
       set net [[$inst findITerm A] getNet]
     } elseif {[string match sg13g2_*lgcp* $master_name]} {
       set net [[$inst findITerm CLK] getNet]
@@ -52,18 +62,24 @@ proc port_behind {net} {
   return ""
 }
 
-# Find the scan inputs and scan_out bits that a net reaches through buffers and
-# through an AND gate whose other input is scan_en, which the shift holds at 1.
+# Find the scan inputs and scan_out bits that a net reaches through buffers,
+# inverter pairs and an AND gate whose other input is scan_en, which the shift
+# holds at 1. A load reached through an odd number of inverters would invert
+# the chain, which the description can't say, so it stops the trace.
 proc scan_loads {start} {
   set found {}
-  set queue [list $start]
+  set queue [list [list $start 0]]
   set seen [dict create]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    if {[dict exists $seen [$net getName],$inverted]} continue
+    dict set seen [$net getName],$inverted 1
     foreach bterm [$net getBTerms] {
-      if {[string match {scan_out\[*\]} [$bterm getName]]} { lappend found [list port [$bterm getName] $bterm] }
+      if {[string match {scan_out\[*\]} [$bterm getName]]} {
+        if {$inverted} { error "scan chains: [$bterm getName] is reached through an odd number of inverters" }
+        lappend found [list port [$bterm getName] $bterm]
+      }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -71,14 +87,18 @@ proc scan_loads {start} {
       set pin [[$iterm getMTerm] getName]
       set master_name [[$inst getMaster] getName]
       if {$pin eq "SCD" && [is_scan_flop $inst]} {
+        if {$inverted} { error "scan chains: [netlist_name $inst] is reached through an odd number of inverters" }
         lappend found [list flop [netlist_name $inst] $inst]
       } elseif {$pin eq "A" && [is_buffer $inst]} {
         set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} { lappend queue $output }
+        if {$output ne "NULL"} { lappend queue [list $output $inverted] }
+      } elseif {$pin eq "A" && [is_inverter $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend queue [list $output [expr {!$inverted}]] }
       } elseif {[regexp {^sg13g2_and2_\d+$} $master_name] && $pin in {A B}} {
         set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
         set output [[$inst findITerm X] getNet]
-        if {[port_behind [$other getNet]] eq "scan_en" && $output ne "NULL"} { lappend queue $output }
+        if {[port_behind [$other getNet]] eq "scan_en" && $output ne "NULL"} { lappend queue [list $output $inverted] }
       }
     }
   }
