@@ -46,7 +46,7 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_DIR)/synth.v
 
 # floorplan, scan flops and power grid
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl flow/frozen_pins.tcl
 $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/synth.v constraints/func.sdc $(FLOORPLAN_SCRIPTS) FORCE
 	$(call input_hashes,$(THREADS))
 

@@ -444,7 +444,8 @@ least 20 um.
 
 The camera pins and ``cam_clk`` are on the west edge beside BG, the bin pins
 on the east edge, and ``core_clk``, ``core_rst_n`` and the test pins on the
-south edge, ``core_clk`` at its middle. Signals are routed on Metal1 to
+south edge, ``core_clk`` at its middle. Every signal pin keeps the position
+that release 1.0 handed off. Signals are routed on Metal1 to
 Metal5. The power grid has Metal1 rails, Metal5 horizontal and TopMetal1
 vertical stripes, and Metal5 straps across every SRAM's Metal4 supply pins
 (``VDDARRAY!`` on VDD). The block's supply pins are its TopMetal1 stripes,

@@ -241,7 +241,29 @@ set_io_pin_constraint -pin_names [port_names $south_pins] \
   -region bottom:[microns $core_x0]-[microns [expr {[$d128_box xMin] - $halo}]]
 place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [microns [expr {$die_x1 / 2}]] 0] \
   -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Pins handed off with a release keep their positions in later netlists, so
+# the pin placer, which follows the netlist, runs only without a frozen list.
+source flow/frozen_pins.tcl
+if {[info exists frozen_pins]} {
+  set frozen_names {}
+  foreach pin $frozen_pins {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend frozen_names $name
+  }
+  set free_ports [lmap port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $frozen_names || $name in {VDD VSS}} continue
+    set name
+  }]
+  if {[llength $free_ports] > 0 || [llength $frozen_names] != [llength [lsort -unique $frozen_names]]} {
+    error "floorplan: the frozen pins leave [llength $free_ports] ports unplaced ([join [lrange $free_ports 0 4] {, }]) or repeat one"
+  }
+  puts "floorplan: [llength $frozen_names] pins at their frozen positions"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # scan flops in place of plain ones, before the grid
 source flow/scan_swap.tcl
