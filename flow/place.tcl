@@ -28,13 +28,15 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 global_placement -incremental -density $place_density
 
-# Electrical repair and legal places. The timer holds scan_en constant, so
-# repair sees no load on it (-case_ports left its 8,410 pins on the port), and
-# its buffer tree is built with the case analysis lifted for this repair alone.
+# Electrical repair and legal places. The timer holds scan_en and test_mode
+# constant, so repair sees no load on them (-case_ports left scan_en's 8,410
+# pins on the port, and test_mode's net to the reset bypass reached 3.4 ns of
+# slew once the pins were frozen), and their buffer trees are built with the
+# case analysis lifted for this repair alone.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Remove buffers and tie cells whose output nothing reads. Repair replaces a
 # buffered tie net with tie cells at its pins, and has left the old buffer
