@@ -1,33 +1,33 @@
 name,figure,value
 ascan,bench_latency_cycles,2111
 ascan,bench_line_cycles,1088
-ascan,cell_area_um2,965067
+ascan,cell_area_um2,974021
 ascan,core_area_um2,3.53658e+06
 ascan,die_area_um2,3.65402e+06
 ascan,excepted_endpoints,284
 ascan,exceptions,12
-ascan,hold_slack_ns,0.051943
+ascan,hold_slack_ns,0.080069
 ascan,max_delays_ns,8
 ascan,multicycles,3
 ascan,period_ns,8.333
-ascan,power_mw,81.0409
-ascan,setup_slack_ns,0.683635
+ascan,power_mw,81.7125
+ascan,setup_slack_ns,0.59438
 ascan,synth_cells,43135
 ascan,timed_endpoints,37886
-ascan,wire_length_um,2.6189e+06
+ascan,wire_length_um,2.60954e+06
 ascan125,bench_latency_cycles,2112
 ascan125,bench_line_cycles,1088
-ascan125,cell_area_um2,965067
+ascan125,cell_area_um2,974021
 ascan125,core_area_um2,3.53658e+06
 ascan125,die_area_um2,3.65402e+06
 ascan125,excepted_endpoints,284
 ascan125,exceptions,12
-ascan125,hold_slack_ns,0.051943
+ascan125,hold_slack_ns,0.080069
 ascan125,max_delays_ns,8
 ascan125,multicycles,3
 ascan125,period_ns,8
-ascan125,power_mw,84.4154
-ascan125,setup_slack_ns,0.350635
+ascan125,power_mw,85.1011
+ascan125,setup_slack_ns,0.261379
 ascan125,synth_cells,43135
 ascan125,timed_endpoints,37886
-ascan125,wire_length_um,2.6189e+06
+ascan125,wire_length_um,2.60954e+06
