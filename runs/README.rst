@@ -46,6 +46,11 @@ r13    1f6aa37   6          clock tree    +0.647    0.000    +0.052     not run 
 r13    1f6aa37   6          routed        +0.740    0.000    +0.084     0         0      53,204    965,067
 r13    1f6aa37   6          sign-off      +0.684    0.000    +0.052     0         0      53,204    965,067
 r13    1f6aa37   6          sign-off 8.0  +0.351    0.000    +0.052     0         0      53,204    965,067
+r14    243d1b6   6          placement     +0.132    0.000    -0.65      not run   no     50,996    929,501
+r14    243d1b6   6          clock tree    +0.459    0.000    +0.053     not run   no     53,449    972,604
+r14    243d1b6   6          routed        +0.627    0.000    +0.081     0         0      53,595    974,021
+r14    243d1b6   6          sign-off      +0.594    0.000    +0.080     0         0      53,595    974,021
+r14    243d1b6   6          sign-off 8.0  +0.261    0.000    +0.080     0         0      53,595    974,021
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
 Records:
@@ -91,3 +96,7 @@ Records:
 * ``r13_gated_rings.rst``: the flop delays as gated rings, the new base
   and the 125 MHz round signed off whole with their figures recorded, and
   the power by part before and after.
+* ``r14_frozen_pins.rst``: the first release candidate's hand-off stopped
+  in the scan chain trace, and its pins had moved; pins frozen at release
+  1.0's positions, ``test_mode``'s slew repaired, and both grades signed
+  off again with their figures recorded.

@@ -128,4 +128,6 @@ Not checked
   check holds on the placed design (56.8%, inside).
 * The power is measured at full rate on the workload. Stalls, which leave
   the rings and shift registers alike unclocked, were not measured.
-* The hand-off views were written in the release run (r14), not here.
+* The hand-off views were not written here. The release candidate built
+  from this layout stopped in the hand-off, and its pins had moved from
+  release 1.0's positions (run r14).

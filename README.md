@@ -7,14 +7,14 @@ background, resamples each line to linear wavenumber with a windowed-sinc
 interpolator, multiplies it by a dispersion phasor, transforms it with a
 1,024-point streaming FFT and sends the 512 positive-depth bins as log2 of
 the squared magnitude to the DMA engine on `core_clk`. It holds ten SRAMs
-and about 53,200 standard cells. The base grade closes at 120 MHz, and the
+and about 53,600 standard cells. The base grade closes at 120 MHz, and the
 125 MHz grade is the same routed database after a timing ECO round, which
 found nothing to repair.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run r13 (`make doc-picture`, commit
-1f6aa37, the same `final.def` as the 125 MHz round): the BG and bank
+The picture is the routed layout of run r14 (`make doc-picture`, commit
+243d1b6, the same `final.def` as the 125 MHz round): the BG and bank
 rows with channel 1 in the north, DISP, PHASE and the FFT delays below them,
 and the FFT and output logic in channel 2 in the south, with the camera pins
 on the west edge and the bin pins on the east edge.
@@ -22,12 +22,13 @@ on the west edge and the bin pins on the east edge.
 ## Status
 
 The 120 MHz base is **signed off**: its whole sign-off run on the revised
-RTL (run r13) ended SIGNOFF PASS (29 checks, both modes, slow, typical and
-fast corners), and the project's own checks passed. The block is one flat
+RTL with the pins frozen (run r14) ended SIGNOFF PASS (29 checks, both
+modes, slow, typical and fast corners), and the project's own checks
+passed. The block is one flat
 level, so its timing is its flat timing.
 
-The 125 MHz grade is **not signed off**. Its sign-off (r05, r07 to r10 and
-r13) ended SIGNOFF OPEN: every check passed but `frozen`, which stops with
+The 125 MHz grade is **not signed off**. Its sign-off (r05, r07 to r10, r13
+and r14) ended SIGNOFF OPEN: every check passed but `frozen`, which stops with
 "frozen.start is the final layout itself" because the round made no edit.
 That is a fault of the command and stands in `signoff/pending` as a tool
 row. The round's own count of touched cells (0) and the equal SHA-256 sums
@@ -38,35 +39,36 @@ The RTL was frozen at commit a5d28f1, changed at 8c21446 for review findings
 R12 to R15 (run r04), and changed again at 8790e95, which is the new RTL
 freeze: the FFT's flop delays of 64 to 4 words became gated rings. The
 reason is the power report of release 1.0 (run r11), in which those delays
-drew 29% of the block's 100.2 mW. The rings took the block to 81.0 mW (run
-r13, findings R20 to R23 in `doc/design_review.rst`). The outline was fixed
+drew 29% of the block's 100.2 mW. The rings took the block to 81.7 mW (runs
+r13 and r14, findings R20 to R23 in `doc/design_review.rst`). The pins keep
+the positions that release 1.0 handed off (run r14). The outline was fixed
 at the first freeze (`frozen_core_um` in `flow/settings.tcl`) and the
 specification's locked limits hold it as a goal of at most 3,654,100 um2 of
 die area, which both configurations meet (3,654,020 um2).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, base grade | 8.333 ns (120 MHz) | setup +0.684 ns, hold +0.052 ns (worst over modes and corners) | sign-off r13 |
-| core clock, speed grade | 8.0 ns (125 MHz) by ECO | setup +0.351 ns, hold +0.052 ns; ECO round made no edit | sign-off r13 |
-| ECO round limits | 4% of instances, 2% of cell area, no flop, clock buffers resized only | 0 touched, 0 area, 0 flops | `eco_figures.rpt`, r13 |
-| camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r13 |
-| line interval | at most 1,088 core cycles | 1,088 at 8.333 ns and at 8.0 ns | bench workload, sign-off r13 |
-| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 at 8.333 ns, 2,112 at 8.0 ns | bench workload, sign-off r13 |
-| insertion delay | at most 3.0 ns per clock | 1.47 ns `core_clk`, 0.87 ns `cam_clk` (slow, extracted, every sink) | clock check on r13 |
-| skew | at most 0.6 ns per clock | 0.24 ns `core_clk`, 0.06 ns `cam_clk` (slow) | clock check on r13 |
-| static IR drop | 3% per rail | 0.071% | sign-off r13 |
-| scan | chains of at most 1,000 flops, one clock each | 574 on `cam_clk`, 8 x 877 and 1 x 871 on `core_clk`; all shift | scan shift on r13 |
-| utilization | 54% at RTL freeze | 56.8% placed (own check, band 51% to 57%); 57.8% routed by sign-off's count | r13 |
-| outline | about 1.5:1; die area at most 3,654,100 um2 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die (3,654,020 um2) | goal in r13 |
-| size | about 33,000 placed cells (plan) | 53,204 routed, 43,135 synthesized; planned size corrected to about 45,000 placed before the rings | runs r01, r13 |
-| power | none | 81.0 mW at 120 MHz, 84.4 mW at 125 MHz (typical, workload) | sign-off r13 |
-| coverage | 90% of lines and branches | 100% and 99.83% | sign-off r13 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20; 28 of 30 by the top-level bench alone, which a release counts | sign-off r13 |
-| DRC, LVS | no violation | 0, LVS matched | sign-off r13 |
+| core clock, base grade | 8.333 ns (120 MHz) | setup +0.594 ns, hold +0.080 ns (worst over modes and corners) | sign-off r14 |
+| core clock, speed grade | 8.0 ns (125 MHz) by ECO | setup +0.261 ns, hold +0.080 ns; ECO round made no edit | sign-off r14 |
+| ECO round limits | 4% of instances, 2% of cell area, no flop, clock buffers resized only | 0 touched, 0 area, 0 flops | `eco_figures.rpt`, r14 |
+| camera clock | 16.666 ns, asynchronous | met; crossings bounded to 8.0 ns | sign-off r14 |
+| line interval | at most 1,088 core cycles | 1,088 at 8.333 ns and at 8.0 ns | bench workload, sign-off r14 |
+| latency, last pixel to last bin | at most 2,150 core cycles | 2,111 at 8.333 ns, 2,112 at 8.0 ns | bench workload, sign-off r14 |
+| insertion delay | at most 3.0 ns per clock | 1.64 ns `core_clk`, 0.91 ns `cam_clk` (slow, extracted, every sink) | clock check on r14 |
+| skew | at most 0.6 ns per clock | 0.24 ns `core_clk`, 0.03 ns `cam_clk` (slow) | clock check on r14 |
+| static IR drop | 3% per rail | 0.074% | sign-off r14 |
+| scan | chains of at most 1,000 flops, one clock each | 574 on `cam_clk`, 8 x 877 and 1 x 871 on `core_clk`; all shift | scan shift on r14 |
+| utilization | 54% at RTL freeze | 56.8% placed (own check, band 51% to 57%); 58.1% routed by sign-off's count | r14 |
+| outline | about 1.5:1; die area at most 3,654,100 um2 | 2,270.88 x 1,557.36 um core (1.46:1), 2,301.60 x 1,587.60 um die (3,654,020 um2) | goal in r14 |
+| size | about 33,000 placed cells (plan) | 53,595 routed, 43,135 synthesized; planned size corrected to about 45,000 placed before the rings | runs r01, r14 |
+| power | none | 81.7 mW at 120 MHz, 85.1 mW at 125 MHz (typical, workload) | sign-off r14 |
+| coverage | 90% of lines and branches | 100% and 99.83% | sign-off r14 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20; 28 of 30 by the top-level bench alone, which a release counts | sign-off r14 |
+| DRC, LVS | no violation | 0, LVS matched | sign-off r14 |
 
-Every figure of the table comes from run r13 on commit 1f6aa37, whose two
+Every figure of the table comes from run r14 on commit 243d1b6, whose two
 sign-off runs recorded them in `runs/signoff.csv` (`final.def` sha256
-5619d7b2, the same for both grades).
+719de69a, the same for both grades).
 
 ## Power revision
 
@@ -75,20 +77,20 @@ is clocked per advance instead of the whole delay (see
 `doc/specification.rst`). Power on the workload at the typical corner, by
 part with each part's share of the clock tree (`make power-split`):
 
-| part | release 1.0 (r11) | revision (r13) |
+| part | release 1.0 (r11) | revision (r14) |
 |---|---|---|
-| FFT flop delays, 64 to 1 words | 29.1 mW | 10.5 mW |
-| FFT, other logic | 18.0 mW | 17.5 mW |
+| FFT flop delays, 64 to 1 words | 29.1 mW | 10.7 mW |
+| FFT, other logic | 18.0 mW | 17.7 mW |
 | FFT SRAM delays | 23.9 mW | 23.9 mW |
-| interpolator, k-remap, dispersion, output, control | 17.0 mW | 17.1 mW |
-| cam side, banks and BG | 12.1 mW | 12.1 mW |
-| total, 120 MHz | 100.2 mW | 81.0 mW |
-| total, 125 MHz | 104.4 mW | 84.4 mW |
-| routed cells | 48,773 | 53,204 |
-| cell area | 911,500 um2 | 965,067 um2 |
-| utilization, placed and routed | 55.3%, 56.3% | 56.8%, 57.8% |
-| setup at 8.333 ns and 8.0 ns | +0.529, +0.196 ns | +0.684, +0.351 ns |
-| hold | +0.080 ns | +0.052 ns |
+| interpolator, k-remap, dispersion, output, control | 17.0 mW | 17.0 mW |
+| cam side, banks and BG | 12.1 mW | 12.4 mW |
+| total, 120 MHz | 100.2 mW | 81.7 mW |
+| total, 125 MHz | 104.4 mW | 85.1 mW |
+| routed cells | 48,773 | 53,595 |
+| cell area | 911,500 um2 | 974,021 um2 |
+| utilization, placed and routed | 55.3%, 56.3% | 56.8%, 58.1% |
+| setup at 8.333 ns and 8.0 ns | +0.529, +0.196 ns | +0.594, +0.261 ns |
+| hold | +0.080 ns | +0.080 ns |
 
 Open:
 
@@ -112,7 +114,7 @@ Open:
   reset unit test's pin-edge check fails when run in that mode (254 pin
   changes off an edge). No configured run uses it.
 * Sign-off's utilization, which counts the trees and repair buffers, is
-  57.8%, above the floorplan check's band. The check holds the placed
+  58.1%, above the floorplan check's band. The check holds the placed
   design (56.8%) and the band stays as it is.
 * The ring power was measured at full rate. Stalls were not measured.
 
