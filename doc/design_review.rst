@@ -228,8 +228,9 @@ against the rest of the design.
      - The GDS is written without time stamps. The SPEFs still carry the
        extractor's ``*DATE`` line, which the integration notes name.
      - The release 1.0 DEF written to GDS twice gave one sum (1169c19b).
-       In run r13 both grades' GDS files, written from equal DEFs, have one
-       sum (bea29909).
+       In runs r13 and r14 both grades' GDS files, written from equal DEFs,
+       have one sum, and the rebuild of release 1.1 from a clean clone gave
+       the sum of r14 (run r15).
    * - R20
      - Not a fault. Sign-off's split of release 1.0's 100.2 mW (SRAMs
        36.9, sequential 41.0, clock tree 12.8, combinational 9.5) pointed
@@ -239,8 +240,9 @@ against the rest of the design.
      - note
      - The delays of 4 words and more become gated rings (release 1.1),
        with both grades signed off again.
-     - Run r11 (power by part of release 1.0), run r13 (the same table
-       after the change).
+     - Run r11 (power by part of release 1.0), runs r13 and r14 (the same
+       table after the change: 10.7 mW for the delays, 81.7 mW for the
+       block).
    * - R21
      - The plan gave the delay words as 28 bits in one place and 30 in
        another, and said nothing of stale flags in a ring after a core
@@ -263,8 +265,9 @@ against the rest of the design.
      - AND-OR select on the one-hot pointer, rings only from 4 words. The
        outline and the band stay as they are.
      - Trial rings counted before the change (run r12, 3,470 more cells at
-       synthesis). The placed utilization is 56.8%, inside the band (run
-       r13).
+       synthesis). The placed utilization is 56.8%, inside the band (runs
+       r13 and r14). Sign-off's routed count, with the trees and repair, is
+       58.1%.
    * - R23
      - The first estimate of 25 mW counted power that the rings keep: the
        write bus still reaches every word's D pin, the gates take every
@@ -273,4 +276,5 @@ against the rest of the design.
      - The threshold depth comes from trial rings measured on the
        workload's stream, not from the shift registers' power alone.
      - Run r12: rings save 38% at 4 words and lose 4% at 2, so the
-       threshold is 4. Run r13 gives the saving on the layout.
+       threshold is 4. Runs r13 and r14 give the saving on the layout, 18.5
+       mW (100.2 to 81.7 mW).

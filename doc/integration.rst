@@ -5,11 +5,13 @@ A-scan block integration
 and ten scan chains, in two speed grades. Both grades are the same routed
 layout. The 125 MHz grade differs only in its constraints and in the timing
 views written from them, because its timing ECO round found nothing to
-repair (runs r05 and r09). This guide gives what you must meet when you
-place the block in the chip, and what you get from it. The views are those
-of release 1.0 (commit 09c8595). The figures come from runs r09 and r10,
-which gave the same figures on the layout whose ``final.def`` has SHA-256
-``80501db6``.
+repair (runs r05, r09, r13 and r14). This guide gives what you must meet
+when you place the block in the chip, and what you get from it. The views
+are those of release 1.1 (commit c71f949), whose FFT delays are gated
+rings. The figures come from runs r14 and r15, which gave the same figures
+on the layout whose ``final.def`` has SHA-256 ``719de69a``. Release 1.0
+(commit 09c8595) has the same outline, pin positions and ports, so its
+abstract places the same.
 
 Views
 -----
@@ -21,7 +23,8 @@ that grade's sign-off run has left its parasitics. ``SHA256SUMS`` in each
 folder lists every file. The GDS is written without time stamps, so a
 rebuild of the same layout gives the same GDS sum. The SPEF files keep the
 extractor's ``*DATE`` line, so their sums differ from run to run even where
-the parasitics are equal.
+the parasitics are equal. The sums of release 1.1's views, and which files
+the two grades share, are in ``runs/r15_release_1_1.rst``.
 
 =========================  ===============================================================
 file                       contents
@@ -129,7 +132,7 @@ block and the chip add up, so the limit is shared out:
 =======================================  ==================  ==================
 share of the 3% per rail                 allowed             measured
 =======================================  ==================  ==================
-inside the block, from the stripes       0.1%                0.074% (0.89 mV) at 125 MHz
+inside the block, from the stripes       0.1%                0.077% (0.93 mV) at 125 MHz
 chip grid, down to the stripes           2.9%                yours
 =======================================  ==================  ==================
 
@@ -139,9 +142,9 @@ on the stripes.
 ========================  ===========  ===========
 power on the workload     120 MHz      125 MHz
 ========================  ===========  ===========
-total, typical corner     81.0 mW      84.4 mW
+total, typical corner     81.7 mW      85.1 mW
 SRAMs                     36.9 mW      38.5 mW
-clock tree                8.4 mW       8.7 mW
+clock tree                9.0 mW       9.3 mW
 ========================  ===========  ===========
 
 The workload is the testbench's sustained run, one line every 1,088 core
@@ -157,12 +160,12 @@ without derates, the same for both grades:
 ========  ======  ===============  ================
 clock     corner  insertion (ns)   spread (ns)
 ========  ======  ===============  ================
-core_clk  slow    1.22 to 1.47     0.24
-core_clk  typ     0.77 to 0.95     0.18
-core_clk  fast    0.50 to 0.64     0.14
-cam_clk   slow    0.80 to 0.87     0.06
-cam_clk   typ     0.52 to 0.57     0.05
-cam_clk   fast    0.36 to 0.40     0.04
+core_clk  slow    1.40 to 1.64     0.24
+core_clk  typ     0.88 to 1.04     0.16
+core_clk  fast    0.59 to 0.70     0.11
+cam_clk   slow    0.89 to 0.91     0.03
+cam_clk   typ     0.57 to 0.59     0.03
+cam_clk   fast    0.38 to 0.42     0.04
 ========  ======  ===============  ================
 
 The specification caps the insertion at 3.0 ns a clock, so that your tree
@@ -177,7 +180,7 @@ Port timing
 
 The block was signed off with these budgets. Each counts from the mean
 clock arrival at the block's own port registers, which is the pin's clock
-plus the insertion above (``core_clk`` 1.39 ns and ``cam_clk`` 0.85 ns at
+plus the insertion above (``core_clk`` 1.56 ns and ``cam_clk`` 0.90 ns at
 the slow corner). Inputs were timed as driven by ``sg13g2_buf_2``, outputs
 with a 20 fF load.
 
@@ -200,9 +203,8 @@ every data port, resets included                   shift   its clock   10 ns in 
 
 The hold budget of every port is 0 ns. In shift mode both clocks run at
 40 ns and every port is driven and strobed 25% of the period from its
-clock. Clock to ``bin_valid`` is 2.05 ns at the slow corner, 1.29 ns at the
-typical and 0.86 ns at the fast, from the Liberty views at their smallest
-load.
+clock. Clock to ``bin_valid`` is 2.04 ns at the slow corner, 1.27 ns at the
+typical and 0.84 ns at the fast, from the Liberty views with no load.
 
 Resets and test pins
 --------------------
@@ -232,8 +234,8 @@ Scan chains
 chain       clock       ports                       flops
 ==========  ==========  ==========================  ======
 0           cam_clk     scan_in[0], scan_out[0]     574
-1 to 8      core_clk    scan_in[N], scan_out[N]     864
-9           core_clk    scan_in[9], scan_out[9]     856
+1 to 8      core_clk    scan_in[N], scan_out[N]     877
+9           core_clk    scan_in[9], scan_out[9]     871
 ==========  ==========  ==========================  ======
 
 Shift with ``scan_en`` and ``test_mode`` high and both clocks at 40 ns.
@@ -269,7 +271,7 @@ Read-back
 ---------
 
 Each grade's views were read back once, in fresh sessions of the layout
-tool, as the chip will read them (``readback.rpt``, runs r09 and r10):
+tool, as the chip will read them (``readback.rpt``, run r15):
 
 * The LEF, with the kit's technology and cell LEFs, gives a block macro of
   the die's size whose 95 signal pins equal the netlist's ports and
@@ -278,9 +280,13 @@ tool, as the chip will read them (``readback.rpt``, runs r09 and r10):
   instantiates ``ascan`` links to the LEF macro and the Liberty cell.
 * For each corner in a session of its own, the timer read ``ascan.v`` with
   the kit's Liberty, both SDCs and that corner's SPEF. Every loaded net was
-  annotated, and the worst slack agreed with sign-off's within 1 ps (setup
-  +0.529 ns in the base and +0.196 ns at 125 MHz, hold +0.079 ns in both
-  against sign-off's +0.080 ns).
+  annotated. The worst setup slack is 35 ps below sign-off's (+0.559 ns in
+  the base and +0.226 ns at 125 MHz, against +0.594 and +0.261 ns), and the
+  worst hold 10 ps below (+0.070 ns against +0.080 ns). On the worst setup
+  path one cell's arc (``_59794_``, ``sg13g2_o21ai_1`` from ``B1``, whose
+  Liberty arcs depend on the other inputs) is 34 ps slower in the layout
+  tool's timer than in sign-off's, and the other stages agree within 2 ps,
+  so the views err on the safe side.
 
 The GDS was not read back here (sign-off's DRC and LVS ran on it), and of
 the Liberty arcs only clock to ``bin_valid`` was compared.
@@ -288,7 +294,7 @@ the Liberty arcs only clock to ``bin_valid`` was compared.
 Status
 ------
 
-The base grade is signed off (runs r09 and r10, with a release run in r10).
-The 125 MHz grade's sign-off is open on one check that its tool can't run
-on an unchanged layout (runs r05 to r10). Every other check passed at
-8.0 ns.
+The base grade is signed off (runs r14 and r15, with a release run in
+r15). The 125 MHz grade's sign-off is open on one check that its tool can't
+run on an unchanged layout (runs r05 to r10 and r13 to r15). Every other
+check passed at 8.0 ns.

@@ -51,6 +51,9 @@ r14    243d1b6   6          clock tree    +0.459    0.000    +0.053     not run 
 r14    243d1b6   6          routed        +0.627    0.000    +0.081     0         0      53,595    974,021
 r14    243d1b6   6          sign-off      +0.594    0.000    +0.080     0         0      53,595    974,021
 r14    243d1b6   6          sign-off 8.0  +0.261    0.000    +0.080     0         0      53,595    974,021
+r15    c71f949   6          sign-off      +0.594    0.000    +0.080     0         0      53,595    974,021
+r15    c71f949   6          sign-off 8.0  +0.261    0.000    +0.080     0         0      53,595    974,021
+r15    c71f949   6          release       +0.594    0.000    +0.080     0         0      53,595    974,021
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
 Records:
@@ -100,3 +103,6 @@ Records:
   in the scan chain trace, and its pins had moved; pins frozen at release
   1.0's positions, ``test_mode``'s slew repaired, and both grades signed
   off again with their figures recorded.
+* ``r15_release_1_1.rst``: release 1.1, ``make signoff`` from a clean clone
+  of commit c71f949 with both verdicts, the release runs of both grades and
+  the hand-off views' sums.

@@ -23,8 +23,9 @@ on the west edge and the bin pins on the east edge.
 
 The 120 MHz base is **signed off**: its whole sign-off run on the revised
 RTL with the pins frozen (run r14) ended SIGNOFF PASS (29 checks, both
-modes, slow, typical and fast corners), and the project's own checks
-passed. The block is one flat
+modes, slow, typical and fast corners), `make signoff` from a clean clone of
+release 1.1 repeated it with every recorded figure equal, `signoff run
+--release` on it passed (run r15), and the project's own checks passed. The block is one flat
 level, so its timing is its flat timing.
 
 The 125 MHz grade is **not signed off**. Its sign-off (r05, r07 to r10, r13
@@ -68,16 +69,28 @@ die area, which both configurations meet (3,654,020 um2).
 
 Every figure of the table comes from run r14 on commit 243d1b6, whose two
 sign-off runs recorded them in `runs/signoff.csv` (`final.def` sha256
-719de69a, the same for both grades).
+719de69a, the same for both grades). Run r15, the release, gave them again
+from a clean clone of commit c71f949, with every recorded figure equal.
 
-## Power revision
+## Release 1.1
+
+Release 1.1 is commit c71f949 (tag `release-1.1`). From a clean clone of it,
+`make signoff` took 1 h 6 min (run r15), rebuilt r14's layout byte for byte
+(`final.def` 719de69a, GDS 5293c732 for both grades) and wrote both grades'
+hand-off views:
+
+| grade | verdict | stand-in |
+|---|---|---|
+| 120 MHz base | SIGNOFF PASS, and SIGNOFF PASS with `--release` | |
+| 125 MHz | SIGNOFF OPEN, on the `frozen` tool row alone; SIGNOFF FAIL with `--release`, which takes no open row | the round's own count (0 cells touched) and the equal DEF sums, handed off with the views |
 
 The delays of 64 to 4 words of FFT stages 4 to 10 are gated rings: one word
 is clocked per advance instead of the whole delay (see
 `doc/specification.rst`). Power on the workload at the typical corner, by
-part with each part's share of the clock tree (`make power-split`):
+part with each part's share of the clock tree (`make power-split`), against
+release 1.0:
 
-| part | release 1.0 (r11) | revision (r14) |
+| part | release 1.0 (r10, r11) | release 1.1 (r14, r15) |
 |---|---|---|
 | FFT flop delays, 64 to 1 words | 29.1 mW | 10.7 mW |
 | FFT, other logic | 18.0 mW | 17.7 mW |
@@ -117,8 +130,10 @@ Open:
   58.1%, above the floorplan check's band. The check holds the placed
   design (56.8%) and the band stays as it is.
 * The ring power was measured at full rate. Stalls were not measured.
-
-## Release 1.0
+* The hand-off views read back 35 ps of setup slack below sign-off's
+  (10 ps of hold), from one conditional arc that the two timers give
+  differently (r14). The views are the pessimistic side. Which arc each
+  timer took was not traced.
 
 Release 1.0 is commit 09c8595 (tag `release-1.0`), signed off at 120 MHz
 in run r10 and still buildable from that commit. Its figures are in
