@@ -151,8 +151,8 @@ in the simulator, runs `signoff run signoff/ascan.toml --only
 lock,design,bench,coverage,mutants`, synthesizes and places the block, holds
 the placed design to the floorplan and scan targets, proves the placed
 netlist equal to the RTL, runs `signoff run --early` on the placed DEF, and
-runs the four-state and scan shift simulations. It took 3 min 23 s on a
-fresh clone of commit 6657538.
+runs the four-state and scan shift simulations. It took 3 min 8 s on a
+fresh clone of commit 2355baf.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 project's own checks (floorplan, clock insertion and skew over every sink,
@@ -161,7 +161,7 @@ clock check again on the extracted parasitics. It then runs the 125 MHz ECO
 round (`make eco`), the own checks and the sign-off command on its layout,
 writes the hand-off views of both grades and sums the power of each by part
 (`make power-split`). Each sign-off run takes about 35 minutes here, most
-of it in DRC, and the whole target took 1 h 19 min in r10.
+of it in DRC, and the whole target took 1 h 6 min in r15.
 
 The hand-off views (`make handoff`, and `make handoff-eco` for the 125 MHz
 grade) go to `build/ascan/handoff/` and `build/ascan125/handoff/`: GDS, a LEF
