@@ -5,10 +5,22 @@ import re
 import sys
 
 name, path = sys.argv[1], sys.argv[2]
+expect_fail = sys.argv[3:] == ["expect-fail"]
 try:
     lines = open(path, errors="replace").read().splitlines()
 except OSError as error:
     sys.exit(f"FAIL {name}: no log ({error})")
+
+# A run on a design with a known fault passes only when the bench ran to its
+# end and failed its own checks.
+if expect_fail:
+    summary = [line for line in lines if re.fullmatch(r"\d+ errors?", line.strip())]
+    verdict = [line for line in lines if "BENCH FAIL" in line]
+    if summary and verdict and int(summary[-1].split()[0]) > 0:
+        first = next(line.strip() for line in lines if "ERROR" in line)
+        print(f"PASS {name}: failed as expected with {summary[-1].strip()}, first: {first}")
+        sys.exit(0)
+    sys.exit(f"FAIL {name}: the run did not fail its own checks")
 
 # look for failed checks anywhere
 faults = [line for line in lines if re.search(r"\$error|\bERROR\b|Assertion failed|BENCH FAIL|%Error|FATAL", line, re.IGNORECASE)]

@@ -1,0 +1,2 @@
+-f tb/files.f
+tests/units/reset/release_edge_tb.sv
