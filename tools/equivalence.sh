@@ -11,7 +11,7 @@ threads=${THREADS:-8}
 
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one level down.
-work=$(realpath -m build/ascan/eqcheck)
+work=$(realpath -m "${EQUIV_WORK:-build/ascan/eqcheck}")
 rm -rf "$work"
 mkdir -p "$work/in"
 

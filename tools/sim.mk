@@ -45,3 +45,33 @@ FORCE:
 test-units: $(foreach run,$(UNIT_RUNS),$(SIM_DIR)/$(call field,$(run),1).verdict)
 
 test-bench: $(foreach test,$(BENCH_RUNS),$(SIM_DIR)/bench_$(test).verdict)
+
+# Release 1.2: the directed test of the first edges after each reset, and the
+# top-level bench with its patched cases, on the patched RTL copy. The same
+# tests on release 1.1's RTL must fail.
+ECO1_SIM_SRC := build/eco1/src
+ECO1_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", "|") for r in json.load(open("signoff/ascan_eco1.design.json"))["bench"]["plusargs"]))')
+bench_name = $(word 2,$(subst =, ,$(word 1,$(subst |, ,$(1)))))
+
+$(eval $(call simulation_target,eco1_edge_func,$(ECO1_SIM_SRC)/release_edge.f,release_edge_tb,+mode=func +period_ns=8.333))
+$(eval $(call simulation_target,eco1_edge_test,$(ECO1_SIM_SRC)/release_edge.f,release_edge_tb,+mode=test +period_ns=8.333))
+$(foreach run,$(ECO1_BENCH_RUNS),$(eval $(call simulation_target,eco1_bench_$(call bench_name,$(run)),$(ECO1_SIM_SRC)/tb/files.f,ascan_tb,$(subst |, ,$(run)) +period_ns=8.333)))
+
+# a run that must end in the bench's own failure: name, file list, top, plusargs
+define failing_target
+$(SIM_DIR)/$(1).verdict: FORCE
+	@mkdir -p $(SIM_DIR)
+	@echo "simulating $(1), which must fail"
+	@$(SIM_COMMAND) -f $(2) --top $(3) $(4) > $(SIM_DIR)/$(1).log 2>&1 || true
+	@python3 scripts/sim_verdict.py $(1) $(SIM_DIR)/$(1).log expect-fail | tee $$@
+endef
+
+$(eval $(call failing_target,rtl11_edge_func,tests/units/reset/release_edge.f,release_edge_tb,+mode=func +period_ns=8.333))
+$(eval $(call failing_target,rtl11_edge_test,tests/units/reset/release_edge.f,release_edge_tb,+mode=test +period_ns=8.333))
+$(eval $(call failing_target,rtl11_bench_reset_release,$(ECO1_SIM_SRC)/bench_rtl11.f,ascan_tb,+test=reset_release +cases=$(ECO1_SIM_SRC)/tests/cases +period_ns=8.333))
+
+.PHONY: test-eco1 test-eco1-rtl11
+test-eco1: eco1-sources $(SIM_DIR)/eco1_edge_func.verdict $(SIM_DIR)/eco1_edge_test.verdict \
+  $(foreach run,$(ECO1_BENCH_RUNS),$(SIM_DIR)/eco1_bench_$(call bench_name,$(run)).verdict)
+test-eco1-rtl11: eco1-sources $(SIM_DIR)/rtl11_edge_func.verdict $(SIM_DIR)/rtl11_edge_test.verdict \
+  $(SIM_DIR)/rtl11_bench_reset_release.verdict
