@@ -19,7 +19,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/trial.mk
 
-.PHONY: all ci own-checks eco handoff handoff-eco power-split power-split-eco test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
+.PHONY: all ci own-checks signoff-function-eco1 equivalence-eco1 signoff-1.1 handoff-eco1 handoff-eco1-125 power-split-eco1 power-split-eco1-125 eco eco1-sources eco1-synth eco1 eco1-125 handoff handoff-eco power-split power-split-eco test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
   cts route final gds routed-picture signoff signoff-quick clean FORCE
 all: place picture check-floorplan
 
@@ -137,6 +137,99 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def flow/gds.py
 
 eco: $(ECO_LAYOUT_DIR)/final.gds
 
+# Release 1.2: the late fix of the first edge after a cam reset. The RTL and
+# test changes are patches in eco/, applied to a copy, so that the frozen
+# sources above still rebuild release 1.1.
+ECO1_SRC := build/eco1/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_CASES := reset_release
+
+$(ECO1_SRC)/inputs.sha256: $(ECO1_PATCHES) $(RTL_FILES) tb/ascan_tb.sv tb/files.f tests/gen_cases.py $(wildcard model/*.py) FORCE
+	$(call input_hashes,$(ECO1_CASES))
+
+$(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(ECO1_SRC)/model
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl tb model $(ECO1_SRC)/
+	cp tests/gen_cases.py $(ECO1_SRC)/tests/
+	for file in $(ECO1_PATCHES); do echo "applying $$file"; patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$file; done
+	sed -i -e 's|^rtl/|$(ECO1_SRC)/rtl/|' -e 's|^tb/|$(ECO1_SRC)/tb/|' $(ECO1_SRC)/tb/files.f
+	printf '%s\n' '-f $(ECO1_SRC)/tb/files.f' tests/units/reset/release_edge_tb.sv > $(ECO1_SRC)/release_edge.f
+	sed -e 's|^tb/ascan_tb.sv|$(ECO1_SRC)/tb/ascan_tb.sv|' tb/files.f > $(ECO1_SRC)/bench_rtl11.f
+	python3 $(ECO1_SRC)/tests/gen_cases.py $(ECO1_CASES)
+	touch $@
+
+eco1-sources: $(ECO1_SRC)/applied
+
+# the patched RTL synthesized alone, the reference netlist for equivalence
+ECO1_SYNTH_DIR := build/eco1/synth
+ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+
+$(ECO1_RTL_FILES): $(ECO1_SRC)/applied
+
+$(ECO1_SYNTH_DIR)/inputs.sha256: $(ECO1_RTL_FILES) constraints/func.sdc tools/synth.tcl FORCE
+	$(call input_hashes,TAPS=$(TAPS))
+
+$(ECO1_SYNTH_DIR)/synth.v: $(ECO1_SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D) build/eco1/logs
+	printf '%s\n' $(ECO1_RTL_FILES) > $(@D)/files.txt
+	$(call synthesize,$(@D),constraints/func.sdc,$(@D)/files.txt) 2>&1 | tee build/eco1/logs/synth.log
+	$(call check_logs,synth,build/eco1/logs/synth.log)
+	grep -E '^(cells|registers|area) ' build/eco1/logs/synth.log > $(@D)/figures.rpt
+
+eco1-synth: $(ECO1_SYNTH_DIR)/synth.v
+
+# The fix on release 1.1's routed database, in metal and vias alone: the two
+# registers' reset pins move to a tie-high net, and their data inverters move
+# to their outputs.
+ECO1_BUILD := build/ascan_eco1
+ECO1_LAYOUT_DIR := $(ECO1_BUILD)/layout
+
+$(ECO1_LAYOUT_DIR)/eco1.sha256: $(LAYOUT_DIR)/final.def $(LOAD_SCRIPTS) flow/eco1.tcl FORCE
+	$(call input_hashes,$(THREADS))
+
+$(ECO1_LAYOUT_DIR)/final.def: $(ECO1_LAYOUT_DIR)/eco1.sha256
+	@mkdir -p $(ECO1_BUILD)/logs
+	ECO_OUT=$(ECO1_LAYOUT_DIR) $(call layout_stage,flow/eco1.tcl,) 2>&1 | tee $(ECO1_BUILD)/logs/eco1.log
+	$(call check_logs,eco1,$(ECO1_BUILD)/logs/eco1.log)
+	python3 scripts/eco_changes.py --start $(LAYOUT_DIR)/final.def --final $@ --out $(ECO1_LAYOUT_DIR)/reports/eco1_changes.rpt
+
+$(ECO1_LAYOUT_DIR)/final.gds: $(ECO1_LAYOUT_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd views_file=$(ECO1_LAYOUT_DIR)/final_views.txt -rd gds_file=$@ \
+	  -rd top=ascan 2>&1 | tee $(ECO1_BUILD)/logs/gds.log
+	test -s $@
+
+eco1: $(ECO1_LAYOUT_DIR)/final.gds
+
+# The 125 MHz grade's timing round on the fixed database, from the parasitics
+# that sign-off extracts from it.
+ECO1_SPEF_DIR := $(ECO1_BUILD)/signoff_parasitics/parasitics
+ECO1_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO1_SPEF_DIR)/$(corner).spef)
+ECO1_125_BUILD := build/ascan125_eco1
+ECO1_125_LAYOUT_DIR := $(ECO1_125_BUILD)/layout
+
+$(ECO1_SPEFS):
+	@echo "$@ is missing: run sign-off's extraction on the fixed database first (signoff run signoff/ascan_eco1.toml --only parasitics --out $(ECO1_BUILD)/signoff_parasitics)"
+	@false
+
+$(ECO1_125_LAYOUT_DIR)/eco.sha256: $(ECO1_LAYOUT_DIR)/final.def $(ECO1_SPEFS) $(LOAD_SCRIPTS) flow/eco.tcl FORCE
+	$(call input_hashes,$(THREADS))
+
+$(ECO1_125_LAYOUT_DIR)/final.def: $(ECO1_125_LAYOUT_DIR)/eco.sha256
+	@mkdir -p $(ECO1_125_BUILD)/logs
+	CORE_PERIOD=8.0 ECO_OUT=$(ECO1_125_LAYOUT_DIR) ECO_SPEF_DIR=$(ECO1_SPEF_DIR) \
+	  $(call layout_stage,flow/eco.tcl,,$(ECO1_LAYOUT_DIR)) 2>&1 | tee $(ECO1_125_BUILD)/logs/eco.log
+	$(call check_logs,eco,$(ECO1_125_BUILD)/logs/eco.log)
+	sha256sum $(ECO1_LAYOUT_DIR)/final.def $@ | tee $(ECO1_125_LAYOUT_DIR)/reports/def_sums.txt
+	python3 scripts/eco_changes.py --start $(LAYOUT_DIR)/final.def --final $@ --out $(ECO1_125_LAYOUT_DIR)/reports/eco1_changes.rpt
+
+$(ECO1_125_LAYOUT_DIR)/final.gds: $(ECO1_125_LAYOUT_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd views_file=$(ECO1_125_LAYOUT_DIR)/final_views.txt -rd gds_file=$@ \
+	  -rd top=ascan 2>&1 | tee $(ECO1_125_BUILD)/logs/gds.log
+	test -s $@
+
+eco1-125: $(ECO1_125_LAYOUT_DIR)/final.gds
+
 # Hand-off views of a layout: GDS, LEF, Liberty and SPEF at each corner,
 # netlist, SDC and scan chains, timed on the parasitics of the layout's
 # sign-off run, then read back as a chip would read them.
@@ -191,6 +284,40 @@ $(ECO_BUILD)/handoff/SHA256SUMS: $(ECO_BUILD)/handoff/inputs.sha256
 handoff: $(BUILD)/handoff/SHA256SUMS
 handoff-eco: $(ECO_BUILD)/handoff/SHA256SUMS
 
+# hand-off views of release 1.2's two grades, with the fix's own figures
+ECO1_REPORTS := $(ECO1_LAYOUT_DIR)/reports/eco1_changes.rpt
+ECO1_125_REPORTS := $(ECO1_125_LAYOUT_DIR)/reports/eco_figures.rpt $(ECO1_125_LAYOUT_DIR)/reports/def_sums.txt \
+  $(ECO1_125_LAYOUT_DIR)/reports/eco1_changes.rpt
+ECO1_SIGNOFF_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO1_BUILD)/signoff/parasitics/$(corner).spef)
+ECO1_125_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO1_125_BUILD)/signoff/parasitics/$(corner).spef)
+
+$(ECO1_REPORTS): $(ECO1_LAYOUT_DIR)/final.def
+	@test -s $@ || { echo "$@ is missing: the fix writes it with its final DEF"; false; }
+
+$(ECO1_125_REPORTS): $(ECO1_125_LAYOUT_DIR)/final.def
+	@test -s $@ || { echo "$@ is missing: the timing round writes it with its final DEF"; false; }
+
+$(ECO1_SIGNOFF_SPEFS) $(ECO1_125_SPEFS):
+	@echo "$@ is missing: run the grade's sign-off first (make signoff)"
+	@false
+
+$(ECO1_BUILD)/handoff/inputs.sha256: $(ECO1_LAYOUT_DIR)/final.def $(ECO1_LAYOUT_DIR)/final.gds $(ECO1_SIGNOFF_SPEFS) $(ECO1_REPORTS) \
+  $(HANDOFF_SCRIPTS) FORCE
+	$(call input_hashes,)
+
+$(ECO1_BUILD)/handoff/SHA256SUMS: $(ECO1_BUILD)/handoff/inputs.sha256
+	$(call handoff_views,$(ECO1_BUILD),,$(ECO1_REPORTS))
+
+$(ECO1_125_BUILD)/handoff/inputs.sha256: $(ECO1_125_LAYOUT_DIR)/final.def $(ECO1_125_LAYOUT_DIR)/final.gds $(ECO1_125_SPEFS) \
+  $(ECO1_125_REPORTS) $(HANDOFF_SCRIPTS) FORCE
+	$(call input_hashes,CORE_PERIOD=8.0)
+
+$(ECO1_125_BUILD)/handoff/SHA256SUMS: $(ECO1_125_BUILD)/handoff/inputs.sha256
+	$(call handoff_views,$(ECO1_125_BUILD),CORE_PERIOD=8.0,$(ECO1_125_REPORTS))
+
+handoff-eco1: $(ECO1_BUILD)/handoff/SHA256SUMS
+handoff-eco1-125: $(ECO1_125_BUILD)/handoff/SHA256SUMS
+
 # picture of the routed design at the size of the README's, for doc/images
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 openroad -no_init -exit flow/picture.tcl \
@@ -224,6 +351,15 @@ $(ECO_BUILD)/signoff/power_split.rpt: $(ECO_BUILD)/signoff/power/instances.tsv $
 power-split: $(BUILD)/signoff/power_split.rpt
 power-split-eco: $(ECO_BUILD)/signoff/power_split.rpt
 
+$(ECO1_BUILD)/signoff/power_split.rpt: $(ECO1_BUILD)/signoff/power/instances.tsv $(ECO1_LAYOUT_DIR)/final.v scripts/power_split.py
+	python3 scripts/power_split.py --instances $< --netlist $(ECO1_LAYOUT_DIR)/final.v --out $@ --label "release 1.2 at 120 MHz"
+
+$(ECO1_125_BUILD)/signoff/power_split.rpt: $(ECO1_125_BUILD)/signoff/power/instances.tsv $(ECO1_125_LAYOUT_DIR)/final.v scripts/power_split.py
+	python3 scripts/power_split.py --instances $< --netlist $(ECO1_125_LAYOUT_DIR)/final.v --out $@ --label "release 1.2 at 125 MHz"
+
+power-split-eco1: $(ECO1_BUILD)/signoff/power_split.rpt
+power-split-eco1-125: $(ECO1_125_BUILD)/signoff/power_split.rpt
+
 # checks
 check-floorplan: $(LAYOUT_DIR)/place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
@@ -231,6 +367,11 @@ check-floorplan: $(LAYOUT_DIR)/place.def
 equivalence: $(LAYOUT_DIR)/place.def
 	$(call equivalence,$(LAYOUT_DIR)/place.v,$(SYNTH_DIR)/files.txt,$(SYNTH_DIR)/stages) \
 	  2>&1 | tee $(LOG_DIR)/equivalence.log
+
+# the fixed layout's netlist against the patched RTL
+equivalence-eco1: $(ECO1_LAYOUT_DIR)/final.def $(ECO1_SYNTH_DIR)/synth.v
+	EQUIV_WORK=build/eco1/eqcheck $(call equivalence,$(ECO1_LAYOUT_DIR)/final.v,$(ECO1_SYNTH_DIR)/files.txt,$(ECO1_SYNTH_DIR)/stages) \
+	  2>&1 | tee build/eco1/logs/equivalence.log
 
 early: $(LAYOUT_DIR)/place.def
 	signoff run signoff/ascan.toml --early $< --out $(BUILD)/early
@@ -253,16 +394,19 @@ test-cases:
 signoff-function:
 	signoff run signoff/ascan.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+signoff-function-eco1: eco1-sources
+	signoff run signoff/ascan_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco1
+
 # the project's own checks on the routed layout
 own-checks: $(LAYOUT_DIR)/final.gds
 	$(MAKE) check-floorplan four-state
 	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(LAYOUT_DIR)/final.def
 
-# The whole sign-off of both grades, from the RTL to the GDS, after the
+# Release 1.1's sign-off of both grades, from the RTL to the GDS, after the
 # project's own checks, and the hand-off views with their scan chains
-# shifted in simulation. Each sign-off run takes over an hour, most of it
-# in DRC.
-signoff: own-checks
+# shifted in simulation. Each sign-off run takes over half an hour, most of
+# it in DRC.
+signoff-1.1: own-checks
 	signoff run signoff/ascan.toml --out $(BUILD)/signoff
 	$(MAKE) clock-check CHECK_LAYOUT=$(LAYOUT_DIR)/final.def \
 	  CHECK_SPEF='$(BUILD)/signoff/parasitics/{library_corner}.spef'
@@ -277,12 +421,37 @@ signoff: own-checks
 	$(MAKE) scan-shift CHECK_LAYOUT=$(ECO_LAYOUT_DIR)/final.def CHECK_NETLIST=$(ECO_BUILD)/handoff/ascan.v \
 	  CHECK_CHAINS=$(ECO_BUILD)/handoff/ascan_scan.txt
 
+# Release 1.2's sign-off: release 1.1's routed base is rebuilt from the
+# frozen sources and fixed in metal, and both fixed grades are signed off.
+# The 125 MHz round starts from the parasitics that sign-off extracts from
+# the fixed database, so both grades' full runs can go side by side.
+signoff: own-checks eco1-sources eco1-synth eco1
+	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO1_LAYOUT_DIR)/final.def
+	signoff run signoff/ascan_eco1.toml --only parasitics --out $(ECO1_BUILD)/signoff_parasitics
+	$(MAKE) eco1-125
+	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO1_125_LAYOUT_DIR)/final.def
+	mkdir -p $(ECO1_BUILD)/logs $(ECO1_125_BUILD)/logs
+	signoff run signoff/ascan125_eco1.toml --out $(ECO1_125_BUILD)/signoff > $(ECO1_125_BUILD)/logs/signoff.log 2>&1 & \
+	  grade125=$$!; \
+	  signoff run signoff/ascan_eco1.toml --out $(ECO1_BUILD)/signoff 2>&1 | tee $(ECO1_BUILD)/logs/signoff.log; base=$$?; \
+	  wait $$grade125; grade=$$?; cat $(ECO1_125_BUILD)/logs/signoff.log; test $$base -eq 0 -a $$grade -eq 0
+	$(MAKE) clock-check CHECK_LAYOUT=$(ECO1_LAYOUT_DIR)/final.def \
+	  CHECK_SPEF='$(ECO1_BUILD)/signoff/parasitics/{library_corner}.spef'
+	$(MAKE) clock-check CHECK_LAYOUT=$(ECO1_125_LAYOUT_DIR)/final.def \
+	  CHECK_SPEF='$(ECO1_125_BUILD)/signoff/parasitics/{library_corner}.spef'
+	$(MAKE) handoff-eco1 handoff-eco1-125 power-split-eco1 power-split-eco1-125
+	$(MAKE) scan-shift CHECK_LAYOUT=$(ECO1_LAYOUT_DIR)/final.def CHECK_NETLIST=$(ECO1_BUILD)/handoff/ascan.v \
+	  CHECK_CHAINS=$(ECO1_BUILD)/handoff/ascan_scan.txt
+	$(MAKE) scan-shift CHECK_LAYOUT=$(ECO1_125_LAYOUT_DIR)/final.def CHECK_NETLIST=$(ECO1_125_BUILD)/handoff/ascan.v \
+	  CHECK_CHAINS=$(ECO1_125_BUILD)/handoff/ascan_scan.txt
+
 # timing and electrical checks alone, between layouts
 signoff-quick: $(LAYOUT_DIR)/final.gds
 	signoff run signoff/ascan.toml --only slack,electrical --out $(BUILD)/signoff_quick
 
 # everything that runs on each landing
-ci: test-model test-cases test-units signoff-function place check-floorplan equivalence early four-state scan-shift four-state-layout
+ci: test-model test-cases test-units signoff-function place check-floorplan equivalence early four-state scan-shift four-state-layout \
+  test-eco1 test-eco1-rtl11 signoff-function-eco1
 
 clean:
 	rm -rf $(BUILD)
