@@ -11,7 +11,8 @@ reading of the plan against the requirements, after the first full pass,
 and R16 to R18 from a reading of the routed design, its tests and runs.
 R19 and R20 come from a reading of release 1.0, and R21 to R23 from the
 review of the power revision (the FFT's flop delays as gated rings)
-against the rest of the design.
+against the rest of the design. R24 comes from a reading of release 1.1's
+interface, specification and RTL for faults at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +279,24 @@ against the rest of the design.
      - Run r12: rings save 38% at 4 words and lose 4% at 2, so the
        threshold is 4. Runs r13 and r14 give the saving on the layout, 18.5
        mW (100.2 to 81.7 mW).
+   * - R24
+     - A rise of ``cam_line_valid`` or ``cam_frame_valid`` first sampled
+       on the edge after the cam logic leaves reset is lost, because
+       ``line_in`` and ``frame_in`` reset to 1 with ``line_prev`` and
+       ``frame_prev``. A packet whose header is sampled there is neither
+       applied nor reported as dropped, and a frame that rises there loses
+       every line, background update included. The locked bench's packet
+       after a cam reset is sent while the logic is still held, so it can't
+       see the loss.
+     - medium
+     - The two input registers sample the pins through the reset, and
+       only the previous-value registers reset to 1 (release 1.2). Made as
+       a metal ECO on release 1.1's routed database: ``RESET_B`` of both
+       flops to a tie-high net, and each data inverter moved to the flop's
+       output.
+     - The directed test ``tests/units/reset/release_edge_tb.sv`` (a packet
+       and a frame rise on R + 1, a level high at R, a rise on R + 2, and a
+       core reset alone, in both modes) and the patched ``reset_release``
+       run. Both fail on release 1.1's RTL and pass on the patched RTL
+       (run r16), and sign-off runs both on the fixed grades' netlists
+       (run r17).

@@ -260,6 +260,32 @@ shifts in one bit of each flop's position number and reads each listed flop
 by its instance name, so every flop must hold its own position. A
 description with two flops swapped, or with one left out, failed this check.
 
+Erratum: releases 1.0 and 1.1
+-----------------------------
+
+In releases 1.0 (commit 09c8595) and 1.1 (commit c71f949) a rise of
+``cam_line_valid`` or ``cam_frame_valid`` first sampled on the edge after
+the cam logic leaves reset is lost. The cam logic leaves reset on the third
+``cam_clk`` edge that samples ``cam_rst_n`` high (R), and on the edge
+after it (R + 1) the block compares the pins with the reset value rather
+than with their level at the release. What is lost:
+
+* a configuration packet whose header is sampled on R + 1, with both valids
+  low through the reset: it is neither applied nor reported as dropped, and
+  the following lines run on the previous registers and tables (after
+  power-up, unknown tables);
+* a frame whose ``cam_frame_valid`` rises on R + 1: every line of that
+  frame, with its background update.
+
+A sender avoids it with those releases by keeping both valids low on the
+first four ``cam_clk`` edges after it releases ``cam_rst_n``, so that the
+first high sample comes on the fifth edge or later (R + 2 is taken). In
+test mode the reset acts at once, and only the first edge after the
+release must sample the valids low. Release 1.2 takes the rise, as ``doc/interface.rst``
+states. Its pins, LEF abstract and outline are those of release 1.1, so a
+chip placed with release 1.1's abstract takes release 1.2's views as they
+are.
+
 Fill and density
 ----------------
 

@@ -171,6 +171,11 @@ While the cam domain is in reset the camera inputs are ignored. After its
 release, packets are accepted from the first rise of ``cam_line_valid`` while
 ``cam_frame_valid`` is low, and lines from the next rise of
 ``cam_frame_valid``; a level already high at the release is not a rise.
+A rise is a valid sampled low on one edge and high on the next. The first
+edge after the logic leaves reset compares the pin with its level on the
+edge that released the logic, so a rise sampled first on that edge is
+taken. Releases 1.0 and 1.1 lose it (see the erratum in the integration
+notes).
 
 A cam reset alone:
 

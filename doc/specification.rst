@@ -462,3 +462,41 @@ tap count barely moves it (the weights narrow as the taps grow). The planned
 size is therefore about 45,000 placed cells, and ``TAPS`` stays at 6. The
 clock trees and repair bring the routed block to about 48,500 cells. The
 records of those runs are in ``runs/``.
+
+Release 1.2: the first edge after a cam reset
+---------------------------------------------
+
+In releases 1.0 and 1.1 the input registers of ``cam_line_valid`` and
+``cam_frame_valid`` reset to 1 together with their previous-value
+registers. On the first edge after the cam logic leaves reset the previous
+value is therefore the reset value, not the level at the release, and a
+rise first sampled on that edge is lost: a packet that starts there is
+neither applied nor reported as dropped, and a frame that rises there loses
+every line (finding R24).
+
+In release 1.2 the two input registers keep sampling the pins through the
+reset, and only the previous-value registers reset to 1. A level that is
+high at the release is still not a rise, and a rise on any later edge is
+one. Nothing else changes at the ports, and the pins and the LEF abstract
+are those of release 1.1.
+
+The change is made as an ECO on release 1.1's routed database, which make
+still rebuilds from the frozen RTL and scripts. The RTL change and the test
+change are patches in ``eco/`` that make applies to a copy in
+``build/eco1/src``. ``flow/eco1.tcl`` finds the two flops by name and, in
+metal and vias alone:
+
+* moves their ``RESET_B`` pins from the cam reset net to the nearest
+  tie-high net;
+* moves each data inverter from the flop's D pin to its output, so that
+  the flop holds the valid itself, as the patched RTL does, and its loads
+  take the inverter's output (the scan data pin stays on Q);
+* routes the eight changed nets again, with every cell in place.
+
+The inverters are moved because, without a reset, a flop that holds the
+valid inverted can't be paired with the RTL's register by the sign-off
+equivalence checks (run r16). The 125 MHz grade then runs its timing round
+(``flow/eco.tcl``) on the fixed database. Each grade has its own sign-off
+configuration, ``signoff/ascan_eco1.toml`` and
+``signoff/ascan125_eco1.toml``, with the locked limits unchanged and a
+``[frozen]`` table whose start is release 1.1's routed base.

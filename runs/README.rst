@@ -51,6 +51,7 @@ r14    243d1b6   6          clock tree    +0.459    0.000    +0.053     not run 
 r14    243d1b6   6          routed        +0.627    0.000    +0.081     0         0      53,595    974,021
 r14    243d1b6   6          sign-off      +0.594    0.000    +0.080     0         0      53,595    974,021
 r14    243d1b6   6          sign-off 8.0  +0.261    0.000    +0.080     0         0      53,595    974,021
+r16    b63030b   6          metal ECO     +0.627    0.000    +0.063     0         0      53,595    974,021
 r15    c71f949   6          sign-off      +0.594    0.000    +0.080     0         0      53,595    974,021
 r15    c71f949   6          sign-off 8.0  +0.261    0.000    +0.080     0         0      53,595    974,021
 r15    c71f949   6          release       +0.594    0.000    +0.080     0         0      53,595    974,021
@@ -106,3 +107,7 @@ Records:
 * ``r15_release_1_1.rst``: release 1.1, ``make signoff`` from a clean clone
   of commit c71f949 with both verdicts, the release runs of both grades and
   the hand-off views' sums.
+* ``r16_release_edge.rst``: the lost rise after a cam reset (R24) shown
+  failing on release 1.1's RTL, the fix as a metal ECO on release 1.1's
+  routed database, why its first form failed sign-off's equivalence checks
+  and the data inverters moved, and the 125 MHz tool row tried again.
