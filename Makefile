@@ -334,8 +334,14 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
 
 picture: $(LAYOUT_DIR)/place.png
 
+# picture of release 1.2's fixed layout
+$(ECO1_LAYOUT_DIR)/routed.png: $(ECO1_LAYOUT_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 openroad -no_init -exit flow/picture.tcl \
+	  2>&1 | tee $(ECO1_BUILD)/logs/routed_picture.log
+	test -s $@
+
 # the small picture that the README shows, committed after each layout that changes it
-doc/images/routed.png: $(LAYOUT_DIR)/routed.png
+doc/images/routed.png: $(ECO1_LAYOUT_DIR)/routed.png
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -370,7 +376,7 @@ equivalence: $(LAYOUT_DIR)/place.def
 
 # the fixed layout's netlist against the patched RTL
 equivalence-eco1: $(ECO1_LAYOUT_DIR)/final.def $(ECO1_SYNTH_DIR)/synth.v
-	EQUIV_WORK=build/eco1/eqcheck $(call equivalence,$(ECO1_LAYOUT_DIR)/final.v,$(ECO1_SYNTH_DIR)/files.txt,$(ECO1_SYNTH_DIR)/stages) \
+	EQUIV_WORK=build/eco1/equivalence $(call equivalence,$(ECO1_LAYOUT_DIR)/final.v,$(ECO1_SYNTH_DIR)/files.txt,$(ECO1_SYNTH_DIR)/stages) \
 	  2>&1 | tee build/eco1/logs/equivalence.log
 
 early: $(LAYOUT_DIR)/place.def

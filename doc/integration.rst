@@ -5,26 +5,31 @@ A-scan block integration
 and ten scan chains, in two speed grades. Both grades are the same routed
 layout. The 125 MHz grade differs only in its constraints and in the timing
 views written from them, because its timing ECO round found nothing to
-repair (runs r05, r09, r13 and r14). This guide gives what you must meet
-when you place the block in the chip, and what you get from it. The views
-are those of release 1.1 (commit c71f949), whose FFT delays are gated
-rings. The figures come from runs r14 and r15, which gave the same figures
-on the layout whose ``final.def`` has SHA-256 ``719de69a``. Release 1.0
-(commit 09c8595) has the same outline, pin positions and ports, so its
-abstract places the same.
+repair. This guide gives what you must meet when you place the block in the
+chip, and what you get from it. The views are those of release 1.2, which
+is release 1.1's routed layout with a metal fix at the camera inputs (see
+the erratum below). Its figures come from run r17 (``final.def`` SHA-256
+``a318d8d7``) and equal those of release 1.1 (runs r14 and r15,
+``final.def`` ``719de69a``) except where a table says otherwise. Releases
+1.0 (commit 09c8595) and 1.1 (commit c71f949) have the same outline, pin
+positions and ports, and release 1.1's LEF abstract is byte for byte that of
+release 1.2, so either abstract places the same.
 
 Views
 -----
 
-``make signoff`` writes the base grade's views to ``build/ascan/handoff/``
-and those of the 125 MHz grade to ``build/ascan125/handoff/``. You can
-rebuild either set alone with ``make handoff`` or ``make handoff-eco`` once
-that grade's sign-off run has left its parasitics. ``SHA256SUMS`` in each
-folder lists every file. The GDS is written without time stamps, so a
-rebuild of the same layout gives the same GDS sum. The SPEF files keep the
-extractor's ``*DATE`` line, so their sums differ from run to run even where
-the parasitics are equal. The sums of release 1.1's views, and which files
-the two grades share, are in ``runs/r15_release_1_1.rst``.
+``make signoff`` writes the base grade's views to
+``build/ascan_eco1/handoff/`` and those of the 125 MHz grade to
+``build/ascan125_eco1/handoff/``. You can rebuild either set alone with
+``make handoff-eco1`` or ``make handoff-eco1-125`` once that grade's
+sign-off run has left its parasitics. ``SHA256SUMS`` in each folder lists
+every file. The GDS is written without time stamps, so a rebuild of the same
+layout gives the same GDS sum. The SPEF files keep the extractor's
+``*DATE`` line, so their sums differ from run to run even where the
+parasitics are equal. The sums of release 1.2's views, and what differs from
+release 1.1's, are in ``runs/r17_release_1_2_signoff.rst``. ``make
+signoff-1.1``, ``make handoff`` and ``make handoff-eco`` still write release
+1.1's views to ``build/ascan/handoff/`` and ``build/ascan125/handoff/``.
 
 =========================  ===============================================================
 file                       contents
@@ -40,8 +45,10 @@ file                       contents
 ``ascan_shift.sdc``        scan shift mode
 ``ascan_scan.txt``         scan chains in shift order
 ``readback.rpt``           what was read back from these views, and the result
+``eco1_changes.rpt``       the metal fix against release 1.1's routed base: cells, pins,
+                           supply wiring, nets reconnected and rerouted, layers touched
 ``eco_figures.rpt``        125 MHz only: the ECO round's count of edits and its slack
-``def_sums.txt``           125 MHz only: SHA-256 of the base's and the round's final DEF
+``def_sums.txt``           125 MHz only: SHA-256 of the fixed and the round's final DEF
 =========================  ===============================================================
 
 Each view rests on one stage or run of the same ``make signoff``:
@@ -53,7 +60,8 @@ GDS, LEF, netlist, SDC, scan chains         the routed database (``layout/final.
 SPEF                                        the grade's own sign-off run (``signoff/parasitics``)
 Liberty                                     the routed database timed on that SPEF, one corner
                                             a session
-``eco_figures.rpt``, ``def_sums.txt``       the 125 MHz ECO round (``make eco``)
+``eco1_changes.rpt``                        the metal fix (``make eco1``)
+``eco_figures.rpt``, ``def_sums.txt``       the 125 MHz ECO round (``make eco1-125``)
 ==========================================  ===================================================
 
 The sign-off SPEFs carry 1.12 and 0.88 times the nominal capacitance at the
@@ -201,7 +209,10 @@ every data port, resets included                   shift   its clock   10 ns in 
                                                                        first flop  first flop
 =================================================  ======  ==========  ==========  =========
 
-The hold budget of every port is 0 ns. In shift mode both clocks run at
+The hold budget of every port is 0 ns. The block's worst hold slack,
++0.064 ns at the fast corner, is on ``cam_frame_valid`` (``cam_line_valid``
++0.068 ns), which the metal fix of release 1.2 left with one input buffer
+before its register. In shift mode both clocks run at
 40 ns and every port is driven and strobed 25% of the period from its
 clock. Clock to ``bin_valid`` is 2.04 ns at the slow corner, 1.27 ns at the
 typical and 0.84 ns at the fast, from the Liberty views with no load.
@@ -297,7 +308,7 @@ Read-back
 ---------
 
 Each grade's views were read back once, in fresh sessions of the layout
-tool, as the chip will read them (``readback.rpt``, run r15):
+tool, as the chip will read them (``readback.rpt``, runs r15 and r17):
 
 * The LEF, with the kit's technology and cell LEFs, gives a block macro of
   the die's size whose 95 signal pins equal the netlist's ports and
@@ -308,7 +319,8 @@ tool, as the chip will read them (``readback.rpt``, run r15):
   the kit's Liberty, both SDCs and that corner's SPEF. Every loaded net was
   annotated. The worst setup slack is 35 ps below sign-off's (+0.559 ns in
   the base and +0.226 ns at 125 MHz, against +0.594 and +0.261 ns), and the
-  worst hold 10 ps below (+0.070 ns against +0.080 ns). On the worst setup
+  worst hold 14 ps below in release 1.2 (+0.050 ns against +0.064 ns;
+  10 ps in release 1.1). On the worst setup
   path one cell's arc (``_59794_``, ``sg13g2_o21ai_1`` from ``B1``, whose
   Liberty arcs depend on the other inputs) is 34 ps slower in the layout
   tool's timer than in sign-off's, and the other stages agree within 2 ps,
@@ -320,7 +332,7 @@ the Liberty arcs only clock to ``bin_valid`` was compared.
 Status
 ------
 
-The base grade is signed off (runs r14 and r15, with a release run in
-r15). The 125 MHz grade's sign-off is open on one check that its tool can't
-run on an unchanged layout (runs r05 to r10 and r13 to r15). Every other
-check passed at 8.0 ns.
+Release 1.2 is signed off at both grades (run r17). Release 1.1's base is
+signed off (runs r14 and r15), and its 125 MHz grade stays open on one
+check that its tool can't run on an unchanged layout (runs r05 to r10, r13
+to r16).

@@ -94,7 +94,9 @@ readers of the valids now differ from release 1.1, where the valids were
 inverted. They are listed under ``except`` in both release 1.2
 configurations with that reason, after which ``frozen`` passed 8 of 8
 (``logic: frozen.except allows 130 changes``). ``equiv`` and ``rtl`` prove
-those registers against the patched RTL.
+those registers against the patched RTL. The project's equivalence target
+proved the kept form equal to the patched RTL as well, and against release
+1.1's RTL it found two points different, the reset of the two registers.
 
 Figures of the fixed layout (``eco1_changes.rpt`` and the flow's own timing
 on its extraction):

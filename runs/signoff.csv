@@ -31,3 +31,35 @@ ascan125,setup_slack_ns,0.261379
 ascan125,synth_cells,43135
 ascan125,timed_endpoints,37886
 ascan125,wire_length_um,2.60954e+06
+ascan125_eco1,bench_latency_cycles,2112
+ascan125_eco1,bench_line_cycles,1088
+ascan125_eco1,cell_area_um2,974021
+ascan125_eco1,core_area_um2,3.53658e+06
+ascan125_eco1,die_area_um2,3.65402e+06
+ascan125_eco1,excepted_endpoints,284
+ascan125_eco1,exceptions,12
+ascan125_eco1,hold_slack_ns,0.064089
+ascan125_eco1,max_delays_ns,8
+ascan125_eco1,multicycles,3
+ascan125_eco1,period_ns,8
+ascan125_eco1,power_mw,85.1013
+ascan125_eco1,setup_slack_ns,0.261379
+ascan125_eco1,synth_cells,43047
+ascan125_eco1,timed_endpoints,37882
+ascan125_eco1,wire_length_um,2.60993e+06
+ascan_eco1,bench_latency_cycles,2111
+ascan_eco1,bench_line_cycles,1088
+ascan_eco1,cell_area_um2,974021
+ascan_eco1,core_area_um2,3.53658e+06
+ascan_eco1,die_area_um2,3.65402e+06
+ascan_eco1,excepted_endpoints,284
+ascan_eco1,exceptions,12
+ascan_eco1,hold_slack_ns,0.064089
+ascan_eco1,max_delays_ns,8
+ascan_eco1,multicycles,3
+ascan_eco1,period_ns,8.333
+ascan_eco1,power_mw,81.7126
+ascan_eco1,setup_slack_ns,0.59438
+ascan_eco1,synth_cells,43047
+ascan_eco1,timed_endpoints,37882
+ascan_eco1,wire_length_um,2.60993e+06
