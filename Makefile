@@ -438,9 +438,10 @@ signoff: own-checks eco1-sources eco1-synth eco1
 	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO1_125_LAYOUT_DIR)/final.def
 	mkdir -p $(ECO1_BUILD)/logs $(ECO1_125_BUILD)/logs
 	signoff run signoff/ascan125_eco1.toml --out $(ECO1_125_BUILD)/signoff > $(ECO1_125_BUILD)/logs/signoff.log 2>&1 & \
-	  grade125=$$!; \
-	  signoff run signoff/ascan_eco1.toml --out $(ECO1_BUILD)/signoff 2>&1 | tee $(ECO1_BUILD)/logs/signoff.log; base=$$?; \
-	  wait $$grade125; grade=$$?; cat $(ECO1_125_BUILD)/logs/signoff.log; test $$base -eq 0 -a $$grade -eq 0
+	  grade125=$$!; base=0; grade=0; \
+	  signoff run signoff/ascan_eco1.toml --out $(ECO1_BUILD)/signoff 2>&1 | tee $(ECO1_BUILD)/logs/signoff.log || base=$$?; \
+	  wait $$grade125 || grade=$$?; cat $(ECO1_125_BUILD)/logs/signoff.log; \
+	  echo "sign-off exit status: $$base at 120 MHz, $$grade at 125 MHz"; test $$base -eq 0 -a $$grade -eq 0
 	$(MAKE) clock-check CHECK_LAYOUT=$(ECO1_LAYOUT_DIR)/final.def \
 	  CHECK_SPEF='$(ECO1_BUILD)/signoff/parasitics/{library_corner}.spef'
 	$(MAKE) clock-check CHECK_LAYOUT=$(ECO1_125_LAYOUT_DIR)/final.def \
