@@ -54,6 +54,8 @@ r14    243d1b6   6          sign-off 8.0  +0.261    0.000    +0.080     0       
 r16    b63030b   6          metal ECO     +0.627    0.000    +0.063     0         0      53,595    974,021
 r17    b63030b   6          sign-off      +0.594    0.000    +0.064     0         0      53,595    974,021
 r17    b63030b   6          sign-off 8.0  +0.261    0.000    +0.064     0         0      53,595    974,021
+r18    afe2685   6          sign-off      +0.594    0.000    +0.064     0         0      53,595    974,021
+r18    afe2685   6          sign-off 8.0  +0.261    0.000    +0.064     0         0      53,595    974,021
 r15    c71f949   6          sign-off      +0.594    0.000    +0.080     0         0      53,595    974,021
 r15    c71f949   6          sign-off 8.0  +0.261    0.000    +0.080     0         0      53,595    974,021
 r15    c71f949   6          release       +0.594    0.000    +0.080     0         0      53,595    974,021
@@ -116,3 +118,6 @@ Records:
 * ``r17_release_1_2_signoff.rst``: release 1.2's two grades signed off
   whole side by side with their figures recorded, the 125 MHz grade for the
   first time, and the hand-off views against release 1.1's.
+* ``r18_release_1_2.rst``: release 1.2, ``make signoff`` from a clean clone
+  of commit afe2685 with both verdicts, the release runs of both grades and
+  the hand-off views' sums.

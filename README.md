@@ -28,7 +28,8 @@ database ended SIGNOFF PASS at 8.333 ns (`signoff/ascan_eco1.toml`) and at
 8.0 ns after the 125 MHz round (`signoff/ascan125_eco1.toml`), with 30 checks
 each over both modes and the slow, typical and fast corners (run r17), and
 the project's own checks passed. The block is one flat level, so its timing
-is its flat timing. The release run from a clean clone is run r18 (see
+is its flat timing. `make signoff` from a clean clone of the release
+commit repeated both verdicts with every recorded figure equal (run r18, see
 [Release 1.2](#release-12)).
 
 Release 1.1's own configurations are unchanged. Its base stays signed off,
@@ -89,10 +90,17 @@ patches in `eco/`, applied to a copy, and the new directed test is
 pass on the patched RTL (run r16), and sign-off runs both on the fixed
 netlists.
 
-| grade | configuration | sign-off (r17) |
-|---|---|---|
-| 120 MHz | `signoff/ascan_eco1.toml` | SIGNOFF PASS |
-| 125 MHz | `signoff/ascan125_eco1.toml` | SIGNOFF PASS |
+Release 1.2 is commit afe2685 (tag `release-1.2`). From a clean clone of
+it, `make signoff` exited 0 after 48 min (run r18). It rebuilt release 1.1's
+base and the fixed layout of r17 byte for byte (`final.def` a318d8d7, GDS
+aca7681e for both grades), found all 18 recorded figures of each grade
+equal, and wrote both grades' hand-off views, whose files have r17's sums
+but for the SPEF files' `*DATE` line.
+
+| grade | configuration | sign-off (r17, r18) | `--release` (r18) |
+|---|---|---|---|
+| 120 MHz | `signoff/ascan_eco1.toml` | SIGNOFF PASS | SIGNOFF PASS |
+| 125 MHz | `signoff/ascan125_eco1.toml` | SIGNOFF PASS | SIGNOFF PASS |
 
 `flow/eco1.tcl` moved the `RESET_B` pins of the two input registers to a
 tie-high net and each data inverter from the flop's D pin to its output, in
@@ -117,7 +125,7 @@ placed with release 1.1's abstract takes release 1.2's views as they are.
 
 The hold slack fell by 16 ps on the path from `cam_frame_valid` to its
 register, which lost the inverter before D. The targets table above is the
-one of run r17.
+one of run r17, and run r18 gave every figure again.
 
 `make signoff` builds release 1.1's base, applies the fix, runs the 125 MHz
 round, signs off both fixed grades side by side and writes their views. It
@@ -134,15 +142,18 @@ Open in release 1.2:
   `equiv` and `rtl`. They are listed under `except`, because against the
   start, which held the valids inverted, every one of them reads as
   changed.
-* The new directed test has one check that no available input was seen to
-  break (`bin_valid` low in the first cycle after a core reset). It also
-  takes a packet on R + 1 to find a free half, which the interface does not
-  state.
+* The new directed test has one check that no input was seen to break:
+  `bin_valid` low in the first cycle after a core reset. The port's valid
+  is a register that the reset clears, so it can only be low there, and a
+  copy of the RTL that raised it one cycle later was caught by the test's
+  other checks instead. The test also takes a packet on R + 1 to find a
+  free half, which the interface does not state.
 * Sign-off's DRC notes that density rules were not run. The GDS has no
   metal fill, which is left to the chip (see `doc/integration.rst`).
 * Sign-off's `rtl` check rests 320 of 28,459 compare points (the dispersion
   products) on random cycles rather than a proof. The placed netlist is
-  proved equal to the RTL by the equivalence target.
+  proved equal to the RTL by the equivalence target, and the fixed netlist
+  to the patched RTL by `make equivalence-eco1` (run r16).
 * Two mutants survive every bench. `u_cam_ingest.out_tag` never reset and
   `u_core_config.address[2]` inverted (flipped and restored before the
   table write) can't change an output. A third, `u_cam_reset.access_en`
@@ -220,7 +231,8 @@ applies the patches in `eco/` to a copy, runs the directed release-edge test
 and every top-level run on the patched RTL (`make test-eco1`), runs the
 release-edge tests on release 1.1's RTL, where each must fail (`make
 test-eco1-rtl11`), and runs `signoff run signoff/ascan_eco1.toml --only
-lock,design,bench,coverage,mutants`.
+lock,design,bench,coverage,mutants`. It took 7 min 39 s on a fresh clone of
+commit afe2685, beside the release run.
 
 `make signoff` rebuilds release 1.1's routed base from a clean checkout,
 runs the project's own checks on it (floorplan, clock insertion and skew
@@ -232,7 +244,8 @@ grades side by side, the clock check again on each grade's extracted
 parasitics, the hand-off views of both grades, the power by part, and a
 shift of every chain of each grade's hand-off netlist against its
 description. The two sign-off runs took 40 minutes side by side in r17,
-most of it in DRC. `make signoff-1.1` runs release 1.1's sequence instead.
+most of it in DRC, and the whole target took 48 min in r18. `make
+signoff-1.1` runs release 1.1's sequence instead.
 
 The hand-off views (`make handoff-eco1`, and `make handoff-eco1-125` for the
 125 MHz grade) go to `build/ascan_eco1/handoff/` and
