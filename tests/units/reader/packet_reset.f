@@ -1,0 +1,2 @@
+-f tb/files.f
+tests/units/reader/packet_reset_tb.sv
