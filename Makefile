@@ -19,7 +19,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/trial.mk
 
-.PHONY: all ci own-checks signoff-function-eco1 equivalence-eco1 signoff-1.1 handoff-eco1 handoff-eco1-125 power-split-eco1 power-split-eco1-125 eco eco1-sources eco1-synth eco1 eco1-125 handoff handoff-eco power-split power-split-eco test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
+.PHONY: all ci own-checks eco2-sources eco2-synth eco2 eco2-125 handoff-eco2 handoff-eco2-125 power-split-eco2 power-split-eco2-125 equivalence-eco2 signoff-function-eco2 signoff-1.2 signoff-function-eco1 equivalence-eco1 signoff-1.1 handoff-eco1 handoff-eco1-125 power-split-eco1 power-split-eco1-125 eco eco1-sources eco1-synth eco1 eco1-125 handoff handoff-eco power-split power-split-eco test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
   cts route final gds routed-picture signoff signoff-quick clean FORCE
 all: place picture check-floorplan
 
@@ -141,7 +141,7 @@ eco: $(ECO_LAYOUT_DIR)/final.gds
 # test changes are patches in eco/, applied to a copy, so that the frozen
 # sources above still rebuild release 1.1.
 ECO1_SRC := build/eco1/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := eco/bench.patch eco/cam_ingest.patch
 ECO1_CASES := reset_release
 
 $(ECO1_SRC)/inputs.sha256: $(ECO1_PATCHES) $(RTL_FILES) tb/ascan_tb.sv tb/files.f tests/gen_cases.py $(wildcard model/*.py) FORCE
@@ -200,6 +200,115 @@ $(ECO1_LAYOUT_DIR)/final.gds: $(ECO1_LAYOUT_DIR)/final.def flow/gds.py
 	test -s $@
 
 eco1: $(ECO1_LAYOUT_DIR)/final.gds
+
+# Release 1.3: a packet taken by the reader as soon as it is offered, so that
+# a cam reset can't lose it. Its patches apply after release 1.2's to a copy.
+ECO2_SRC := build/eco2/src
+ECO2_PATCHES := $(ECO1_PATCHES) eco/line_reader.patch eco/release_edge.patch
+ECO2_CASES := reset_release
+
+$(ECO2_SRC)/inputs.sha256: $(ECO2_PATCHES) $(RTL_FILES) tb/ascan_tb.sv tb/files.f tests/gen_cases.py $(wildcard model/*.py) \
+  tests/units/reset/release_edge_tb.sv FORCE
+	$(call input_hashes,$(ECO2_CASES))
+
+$(ECO2_SRC)/applied: $(ECO2_SRC)/inputs.sha256
+	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/tests $(ECO2_SRC)/model
+	mkdir -p $(ECO2_SRC)/tests/units/reset
+	cp -r rtl tb model $(ECO2_SRC)/
+	cp tests/gen_cases.py $(ECO2_SRC)/tests/
+	cp tests/units/reset/release_edge_tb.sv $(ECO2_SRC)/tests/units/reset/
+	for file in $(ECO2_PATCHES); do echo "applying $$file"; patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$file; done
+	sed -i -e 's|^rtl/|$(ECO2_SRC)/rtl/|' -e 's|^tb/|$(ECO2_SRC)/tb/|' $(ECO2_SRC)/tb/files.f
+	printf '%s\n' '-f $(ECO2_SRC)/tb/files.f' $(ECO2_SRC)/tests/units/reset/release_edge_tb.sv > $(ECO2_SRC)/release_edge.f
+	printf '%s\n' '-f $(ECO2_SRC)/tb/files.f' tests/units/reader/packet_reset_tb.sv > $(ECO2_SRC)/packet_reset.f
+	printf '%s\n' '-f $(ECO1_SRC)/tb/files.f' tests/units/reader/packet_reset_tb.sv > $(ECO2_SRC)/packet_reset_rtl12.f
+	printf '%s\n' '-f $(ECO2_SRC)/tb/files.f' tests/units/reset/bg_power_up_tb.sv > $(ECO2_SRC)/bg_power_up.f
+	python3 $(ECO2_SRC)/tests/gen_cases.py $(ECO2_CASES)
+	touch $@
+
+eco2-sources: $(ECO2_SRC)/applied
+
+ECO2_SYNTH_DIR := build/eco2/synth
+ECO2_RTL_FILES = $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+
+$(ECO2_RTL_FILES): $(ECO2_SRC)/applied
+
+$(ECO2_SYNTH_DIR)/inputs.sha256: $(ECO2_RTL_FILES) constraints/func.sdc tools/synth.tcl FORCE
+	$(call input_hashes,TAPS=$(TAPS))
+
+$(ECO2_SYNTH_DIR)/synth.v: $(ECO2_SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D) build/eco2/logs
+	printf '%s\n' $(ECO2_RTL_FILES) > $(@D)/files.txt
+	$(call synthesize,$(@D),constraints/func.sdc,$(@D)/files.txt) 2>&1 | tee build/eco2/logs/synth.log
+	$(call check_logs,synth,build/eco2/logs/synth.log)
+	grep -E '^(cells|registers|area) ' build/eco2/logs/synth.log > $(@D)/figures.rpt
+
+eco2-synth: $(ECO2_SYNTH_DIR)/synth.v
+
+# The fix on release 1.2's routed database. The cones that change are found
+# by comparing the synthesized patched RTL with the routed netlist, and
+# flow/eco2.tcl adds them, places the new cells and routes the changed nets.
+ECO2_BUILD := build/ascan_eco2
+ECO2_LAYOUT_DIR := $(ECO2_BUILD)/layout
+SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(master).lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)))
+SLOW_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(ECO2_LAYOUT_DIR)/cones.sha256: $(ECO2_SYNTH_DIR)/synth.v $(ECO1_LAYOUT_DIR)/final.def scripts/eco_cones.py FORCE
+	$(call input_hashes,)
+
+$(ECO2_LAYOUT_DIR)/cones.txt: $(ECO2_LAYOUT_DIR)/cones.sha256
+	python3 scripts/eco_cones.py --new $(ECO2_SYNTH_DIR)/synth.v --old $(ECO1_LAYOUT_DIR)/final.v \
+	  --liberty $(SLOW_CELL_LIB) $(addprefix --lef ,$(SRAM_LEFS)) --scope u_line_reader. \
+	  --plan $@ --report $(ECO2_LAYOUT_DIR)/cones.rpt
+
+$(ECO2_LAYOUT_DIR)/eco2.sha256: $(ECO1_LAYOUT_DIR)/final.def $(ECO2_LAYOUT_DIR)/cones.txt $(LOAD_SCRIPTS) flow/eco2.tcl FORCE
+	$(call input_hashes,$(THREADS))
+
+$(ECO2_LAYOUT_DIR)/final.def: $(ECO2_LAYOUT_DIR)/eco2.sha256
+	@mkdir -p $(ECO2_BUILD)/logs
+	ECO_OUT=$(ECO2_LAYOUT_DIR) ECO_PLAN=$(ECO2_LAYOUT_DIR)/cones.txt $(call layout_stage,flow/eco2.tcl,,$(ECO1_LAYOUT_DIR)) 2>&1 \
+	  | tee $(ECO2_BUILD)/logs/eco2.log
+	$(call check_logs,eco2,$(ECO2_BUILD)/logs/eco2.log)
+	python3 scripts/eco_changes.py --start $(LAYOUT_DIR)/final.def --final $@ --out $(ECO2_LAYOUT_DIR)/reports/eco_changes.rpt
+
+$(ECO2_LAYOUT_DIR)/final.gds: $(ECO2_LAYOUT_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd views_file=$(ECO2_LAYOUT_DIR)/final_views.txt -rd gds_file=$@ \
+	  -rd top=ascan 2>&1 | tee $(ECO2_BUILD)/logs/gds.log
+	test -s $@
+
+eco2: $(ECO2_LAYOUT_DIR)/final.gds
+
+# The 125 MHz grade's timing round on release 1.3's database, from the
+# parasitics that sign-off extracts from it.
+ECO2_SPEF_DIR := $(ECO2_BUILD)/signoff_parasitics/parasitics
+ECO2_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO2_SPEF_DIR)/$(corner).spef)
+ECO2_125_BUILD := build/ascan125_eco2
+ECO2_125_LAYOUT_DIR := $(ECO2_125_BUILD)/layout
+
+$(ECO2_SPEFS):
+	@echo "$@ is missing: run sign-off's extraction on the fixed database first (signoff run signoff/ascan_eco2.toml --only parasitics --out $(ECO2_BUILD)/signoff_parasitics)"
+	@false
+
+$(ECO2_125_LAYOUT_DIR)/eco.sha256: $(ECO2_LAYOUT_DIR)/final.def $(ECO2_SPEFS) $(LOAD_SCRIPTS) flow/eco.tcl FORCE
+	$(call input_hashes,$(THREADS))
+
+$(ECO2_125_LAYOUT_DIR)/final.def: $(ECO2_125_LAYOUT_DIR)/eco.sha256
+	@mkdir -p $(ECO2_125_BUILD)/logs
+	CORE_PERIOD=8.0 ECO_OUT=$(ECO2_125_LAYOUT_DIR) ECO_SPEF_DIR=$(ECO2_SPEF_DIR) \
+	  $(call layout_stage,flow/eco.tcl,,$(ECO2_LAYOUT_DIR)) 2>&1 | tee $(ECO2_125_BUILD)/logs/eco.log
+	$(call check_logs,eco,$(ECO2_125_BUILD)/logs/eco.log)
+	sha256sum $(ECO2_LAYOUT_DIR)/final.def $@ | tee $(ECO2_125_LAYOUT_DIR)/reports/def_sums.txt
+	python3 scripts/eco_changes.py --start $(LAYOUT_DIR)/final.def --final $@ --out $(ECO2_125_LAYOUT_DIR)/reports/eco_changes.rpt
+
+$(ECO2_125_LAYOUT_DIR)/final.gds: $(ECO2_125_LAYOUT_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd views_file=$(ECO2_125_LAYOUT_DIR)/final_views.txt -rd gds_file=$@ \
+	  -rd top=ascan 2>&1 | tee $(ECO2_125_BUILD)/logs/gds.log
+	test -s $@
+
+eco2-125: $(ECO2_125_LAYOUT_DIR)/final.gds
 
 # The 125 MHz grade's timing round on the fixed database, from the parasitics
 # that sign-off extracts from it.
@@ -318,6 +427,41 @@ $(ECO1_125_BUILD)/handoff/SHA256SUMS: $(ECO1_125_BUILD)/handoff/inputs.sha256
 handoff-eco1: $(ECO1_BUILD)/handoff/SHA256SUMS
 handoff-eco1-125: $(ECO1_125_BUILD)/handoff/SHA256SUMS
 
+# hand-off views of release 1.3's two grades, with the fix's own figures
+ECO2_REPORTS := $(ECO2_LAYOUT_DIR)/reports/eco2_figures.rpt $(ECO2_LAYOUT_DIR)/reports/eco_changes.rpt \
+  $(ECO2_LAYOUT_DIR)/cones.rpt
+ECO2_125_REPORTS := $(ECO2_125_LAYOUT_DIR)/reports/eco_figures.rpt $(ECO2_125_LAYOUT_DIR)/reports/def_sums.txt \
+  $(ECO2_125_LAYOUT_DIR)/reports/eco_changes.rpt
+ECO2_SIGNOFF_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO2_BUILD)/signoff/parasitics/$(corner).spef)
+ECO2_125_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(ECO2_125_BUILD)/signoff/parasitics/$(corner).spef)
+
+$(ECO2_REPORTS): $(ECO2_LAYOUT_DIR)/final.def
+	@test -s $@ || { echo "$@ is missing: the fix writes it with its final DEF"; false; }
+
+$(ECO2_125_REPORTS): $(ECO2_125_LAYOUT_DIR)/final.def
+	@test -s $@ || { echo "$@ is missing: the timing round writes it with its final DEF"; false; }
+
+$(ECO2_SIGNOFF_SPEFS) $(ECO2_125_SPEFS):
+	@echo "$@ is missing: run the grade's sign-off first (make signoff)"
+	@false
+
+$(ECO2_BUILD)/handoff/inputs.sha256: $(ECO2_LAYOUT_DIR)/final.def $(ECO2_LAYOUT_DIR)/final.gds $(ECO2_SIGNOFF_SPEFS) $(ECO2_REPORTS) \
+  $(HANDOFF_SCRIPTS) FORCE
+	$(call input_hashes,)
+
+$(ECO2_BUILD)/handoff/SHA256SUMS: $(ECO2_BUILD)/handoff/inputs.sha256
+	$(call handoff_views,$(ECO2_BUILD),,$(ECO2_REPORTS))
+
+$(ECO2_125_BUILD)/handoff/inputs.sha256: $(ECO2_125_LAYOUT_DIR)/final.def $(ECO2_125_LAYOUT_DIR)/final.gds $(ECO2_125_SPEFS) \
+  $(ECO2_125_REPORTS) $(HANDOFF_SCRIPTS) FORCE
+	$(call input_hashes,CORE_PERIOD=8.0)
+
+$(ECO2_125_BUILD)/handoff/SHA256SUMS: $(ECO2_125_BUILD)/handoff/inputs.sha256
+	$(call handoff_views,$(ECO2_125_BUILD),CORE_PERIOD=8.0,$(ECO2_125_REPORTS))
+
+handoff-eco2: $(ECO2_BUILD)/handoff/SHA256SUMS
+handoff-eco2-125: $(ECO2_125_BUILD)/handoff/SHA256SUMS
+
 # picture of the routed design at the size of the README's, for doc/images
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 openroad -no_init -exit flow/picture.tcl \
@@ -340,8 +484,14 @@ $(ECO1_LAYOUT_DIR)/routed.png: $(ECO1_LAYOUT_DIR)/final.def flow/picture.tcl
 	  2>&1 | tee $(ECO1_BUILD)/logs/routed_picture.log
 	test -s $@
 
+# picture of release 1.3's fixed layout
+$(ECO2_LAYOUT_DIR)/routed.png: $(ECO2_LAYOUT_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 openroad -no_init -exit flow/picture.tcl \
+	  2>&1 | tee $(ECO2_BUILD)/logs/routed_picture.log
+	test -s $@
+
 # the small picture that the README shows, committed after each layout that changes it
-doc/images/routed.png: $(ECO1_LAYOUT_DIR)/routed.png
+doc/images/routed.png: $(ECO2_LAYOUT_DIR)/routed.png
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -363,6 +513,15 @@ $(ECO1_BUILD)/signoff/power_split.rpt: $(ECO1_BUILD)/signoff/power/instances.tsv
 $(ECO1_125_BUILD)/signoff/power_split.rpt: $(ECO1_125_BUILD)/signoff/power/instances.tsv $(ECO1_125_LAYOUT_DIR)/final.v scripts/power_split.py
 	python3 scripts/power_split.py --instances $< --netlist $(ECO1_125_LAYOUT_DIR)/final.v --out $@ --label "release 1.2 at 125 MHz"
 
+$(ECO2_BUILD)/signoff/power_split.rpt: $(ECO2_BUILD)/signoff/power/instances.tsv $(ECO2_LAYOUT_DIR)/final.v scripts/power_split.py
+	python3 scripts/power_split.py --instances $< --netlist $(ECO2_LAYOUT_DIR)/final.v --out $@ --label "release 1.3 at 120 MHz"
+
+$(ECO2_125_BUILD)/signoff/power_split.rpt: $(ECO2_125_BUILD)/signoff/power/instances.tsv $(ECO2_125_LAYOUT_DIR)/final.v scripts/power_split.py
+	python3 scripts/power_split.py --instances $< --netlist $(ECO2_125_LAYOUT_DIR)/final.v --out $@ --label "release 1.3 at 125 MHz"
+
+power-split-eco2: $(ECO2_BUILD)/signoff/power_split.rpt
+power-split-eco2-125: $(ECO2_125_BUILD)/signoff/power_split.rpt
+
 power-split-eco1: $(ECO1_BUILD)/signoff/power_split.rpt
 power-split-eco1-125: $(ECO1_125_BUILD)/signoff/power_split.rpt
 
@@ -378,6 +537,11 @@ equivalence: $(LAYOUT_DIR)/place.def
 equivalence-eco1: $(ECO1_LAYOUT_DIR)/final.def $(ECO1_SYNTH_DIR)/synth.v
 	EQUIV_WORK=build/eco1/equivalence $(call equivalence,$(ECO1_LAYOUT_DIR)/final.v,$(ECO1_SYNTH_DIR)/files.txt,$(ECO1_SYNTH_DIR)/stages) \
 	  2>&1 | tee build/eco1/logs/equivalence.log
+
+# release 1.3's fixed layout against its patched RTL
+equivalence-eco2: $(ECO2_LAYOUT_DIR)/final.def $(ECO2_SYNTH_DIR)/synth.v
+	EQUIV_WORK=build/eco2/equivalence $(call equivalence,$(ECO2_LAYOUT_DIR)/final.v,$(ECO2_SYNTH_DIR)/files.txt,$(ECO2_SYNTH_DIR)/stages) \
+	  2>&1 | tee build/eco2/logs/equivalence.log
 
 early: $(LAYOUT_DIR)/place.def
 	signoff run signoff/ascan.toml --early $< --out $(BUILD)/early
@@ -399,6 +563,9 @@ test-cases:
 
 signoff-function:
 	signoff run signoff/ascan.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+signoff-function-eco2: eco2-sources
+	signoff run signoff/ascan_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco2
 
 signoff-function-eco1: eco1-sources
 	signoff run signoff/ascan_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco1
@@ -431,7 +598,7 @@ signoff-1.1: own-checks
 # frozen sources and fixed in metal, and both fixed grades are signed off.
 # The 125 MHz round starts from the parasitics that sign-off extracts from
 # the fixed database, so both grades' full runs can go side by side.
-signoff: own-checks eco1-sources eco1-synth eco1
+signoff-1.2: own-checks eco1-sources eco1-synth eco1
 	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO1_LAYOUT_DIR)/final.def
 	signoff run signoff/ascan_eco1.toml --only parasitics --out $(ECO1_BUILD)/signoff_parasitics
 	$(MAKE) eco1-125
@@ -451,6 +618,30 @@ signoff: own-checks eco1-sources eco1-synth eco1
 	  CHECK_CHAINS=$(ECO1_BUILD)/handoff/ascan_scan.txt
 	$(MAKE) scan-shift CHECK_LAYOUT=$(ECO1_125_LAYOUT_DIR)/final.def CHECK_NETLIST=$(ECO1_125_BUILD)/handoff/ascan.v \
 	  CHECK_CHAINS=$(ECO1_125_BUILD)/handoff/ascan_scan.txt
+
+# Release 1.3's sign-off: release 1.1's routed base is rebuilt, fixed in
+# metal as in release 1.2, and then given the reader's new cones. Both grades
+# of the result are signed off side by side, as in release 1.2.
+signoff: own-checks eco1-sources eco1-synth eco1 eco2-sources eco2-synth eco2
+	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO2_LAYOUT_DIR)/final.def
+	signoff run signoff/ascan_eco2.toml --only parasitics --out $(ECO2_BUILD)/signoff_parasitics
+	$(MAKE) eco2-125
+	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO2_125_LAYOUT_DIR)/final.def
+	mkdir -p $(ECO2_BUILD)/logs $(ECO2_125_BUILD)/logs
+	signoff run signoff/ascan125_eco2.toml --out $(ECO2_125_BUILD)/signoff > $(ECO2_125_BUILD)/logs/signoff.log 2>&1 & \
+	  grade125=$$!; base=0; grade=0; \
+	  signoff run signoff/ascan_eco2.toml --out $(ECO2_BUILD)/signoff 2>&1 | tee $(ECO2_BUILD)/logs/signoff.log || base=$$?; \
+	  wait $$grade125 || grade=$$?; cat $(ECO2_125_BUILD)/logs/signoff.log; \
+	  echo "sign-off exit status: $$base at 120 MHz, $$grade at 125 MHz"; test $$base -eq 0 -a $$grade -eq 0
+	$(MAKE) clock-check CHECK_LAYOUT=$(ECO2_LAYOUT_DIR)/final.def \
+	  CHECK_SPEF='$(ECO2_BUILD)/signoff/parasitics/{library_corner}.spef'
+	$(MAKE) clock-check CHECK_LAYOUT=$(ECO2_125_LAYOUT_DIR)/final.def \
+	  CHECK_SPEF='$(ECO2_125_BUILD)/signoff/parasitics/{library_corner}.spef'
+	$(MAKE) handoff-eco2 handoff-eco2-125 power-split-eco2 power-split-eco2-125
+	$(MAKE) scan-shift CHECK_LAYOUT=$(ECO2_LAYOUT_DIR)/final.def CHECK_NETLIST=$(ECO2_BUILD)/handoff/ascan.v \
+	  CHECK_CHAINS=$(ECO2_BUILD)/handoff/ascan_scan.txt
+	$(MAKE) scan-shift CHECK_LAYOUT=$(ECO2_125_LAYOUT_DIR)/final.def CHECK_NETLIST=$(ECO2_125_BUILD)/handoff/ascan.v \
+	  CHECK_CHAINS=$(ECO2_125_BUILD)/handoff/ascan_scan.txt
 
 # timing and electrical checks alone, between layouts
 signoff-quick: $(LAYOUT_DIR)/final.gds
