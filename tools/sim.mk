@@ -75,3 +75,26 @@ test-eco1: eco1-sources $(SIM_DIR)/eco1_edge_func.verdict $(SIM_DIR)/eco1_edge_t
   $(foreach run,$(ECO1_BENCH_RUNS),$(SIM_DIR)/eco1_bench_$(call bench_name,$(run)).verdict)
 test-eco1-rtl11: eco1-sources $(SIM_DIR)/rtl11_edge_func.verdict $(SIM_DIR)/rtl11_edge_test.verdict \
   $(SIM_DIR)/rtl11_bench_reset_release.verdict
+
+# Release 1.3: the directed test of packets at the reader across resets, the
+# power-up test of the BG ports, and the top-level bench on the patched RTL
+# copy. The directed test on release 1.2's RTL must fail.
+ECO2_SIM_SRC := build/eco2/src
+ECO2_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", "|") for r in json.load(open("signoff/ascan_eco2.design.json"))["bench"]["plusargs"]))')
+
+$(eval $(call simulation_target,eco2_packet_func,$(ECO2_SIM_SRC)/packet_reset.f,packet_reset_tb,+mode=func +period_ns=8.333))
+$(eval $(call simulation_target,eco2_packet_test,$(ECO2_SIM_SRC)/packet_reset.f,packet_reset_tb,+mode=test +period_ns=8.333))
+$(eval $(call simulation_target,eco2_bg_power_up_func,$(ECO2_SIM_SRC)/bg_power_up.f,bg_power_up_tb,+mode=func))
+$(eval $(call simulation_target,eco2_bg_power_up_test,$(ECO2_SIM_SRC)/bg_power_up.f,bg_power_up_tb,+mode=test))
+$(eval $(call simulation_target,eco2_edge_func,$(ECO2_SIM_SRC)/release_edge.f,release_edge_tb,+mode=func +period_ns=8.333))
+$(eval $(call simulation_target,eco2_edge_test,$(ECO2_SIM_SRC)/release_edge.f,release_edge_tb,+mode=test +period_ns=8.333))
+$(foreach run,$(ECO2_BENCH_RUNS),$(eval $(call simulation_target,eco2_bench_$(call bench_name,$(run)),$(ECO2_SIM_SRC)/tb/files.f,ascan_tb,$(subst |, ,$(run)) +period_ns=8.333)))
+
+$(eval $(call failing_target,rtl12_packet_func,$(ECO2_SIM_SRC)/packet_reset_rtl12.f,packet_reset_tb,+mode=func +period_ns=8.333))
+$(eval $(call failing_target,rtl12_packet_test,$(ECO2_SIM_SRC)/packet_reset_rtl12.f,packet_reset_tb,+mode=test +period_ns=8.333))
+
+.PHONY: test-eco2 test-eco2-rtl12
+test-eco2: eco2-sources $(SIM_DIR)/eco2_packet_func.verdict $(SIM_DIR)/eco2_packet_test.verdict \
+  $(SIM_DIR)/eco2_bg_power_up_func.verdict $(SIM_DIR)/eco2_bg_power_up_test.verdict $(SIM_DIR)/eco2_edge_func.verdict $(SIM_DIR)/eco2_edge_test.verdict \
+  $(foreach run,$(ECO2_BENCH_RUNS),$(SIM_DIR)/eco2_bench_$(call bench_name,$(run)).verdict)
+test-eco2-rtl12: eco1-sources eco2-sources $(SIM_DIR)/rtl12_packet_func.verdict $(SIM_DIR)/rtl12_packet_test.verdict
