@@ -649,7 +649,7 @@ signoff-quick: $(LAYOUT_DIR)/final.gds
 
 # everything that runs on each landing
 ci: test-model test-cases test-units signoff-function place check-floorplan equivalence early four-state scan-shift four-state-layout \
-  test-eco1 test-eco1-rtl11 signoff-function-eco1
+  test-eco1 test-eco1-rtl11 signoff-function-eco1 test-eco2 test-eco2-rtl12 signoff-function-eco2
 
 clean:
 	rm -rf $(BUILD)

@@ -12,7 +12,10 @@ and R16 to R18 from a reading of the routed design, its tests and runs.
 R19 and R20 come from a reading of release 1.0, and R21 to R23 from the
 review of the power revision (the FFT's flop delays as gated rings)
 against the rest of the design. R24 comes from a reading of release 1.1's
-interface, specification and RTL for faults at the ports.
+interface, specification and RTL for faults at the ports. R25 to R27 come
+from a reading of release 1.2 for faults between units and at resets and
+mode changes, with a short directed simulation, and R28 from the review of
+the plan of R25's fix against the rest of the design.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +303,69 @@ interface, specification and RTL for faults at the ports.
        run. Both fail on release 1.1's RTL and pass on the patched RTL
        (run r16), and sign-off runs both on the fixed grades' netlists
        (run r17).
+   * - R25
+     - A cam reset loses a core register or table packet that was written
+       whole and offered but not yet taken. Line L0 streams from half 0, a
+       packet setting ``ZERO_BINS`` to 40 is written to half 1 and offered,
+       and waits for the pipeline to go idle. A cam reset 100 cam cycles
+       after its last word clears ``full``, the reader never sees the half
+       again, no dropped-packet state is entered, and the next frame's line
+       starts with ``ZERO_BINS`` 8. With a DISP packet among four, the next
+       frame runs on a mixed table.
+     - medium
+     - The reader takes a packet half as soon as it sees it offered and
+       reads it later, so a taken packet is read whole (release 1.3, a
+       functional ECO on release 1.2's routed database). The few cycles
+       before the take are stated in the interface as part of a packet cut
+       by a cam reset, with the sender's rule.
+     - ``tests/units/reader/packet_reset_tb.sv``: the case above, the DISP
+       load in four packets, two packets waiting at once, core resets while
+       a packet is taken or being read, and a sweep of the cam reset over
+       every cycle from the packet's last word past the end of its read, in
+       both modes. It fails on release 1.2's RTL with 37 errors in each
+       mode and passes on the patched RTL (run r19) and on both fixed
+       grades' netlists in sign-off (run r20).
+   * - R26
+     - Leaving test mode was not specified. If ``test_mode`` falls within
+       three edges of a reset released in test mode, the synchronizer still
+       holds the reset, and the domain goes back into reset.
+     - low
+     - The interface states how test mode is left (resets held while
+       ``test_mode`` falls) and what the logic does otherwise.
+     - None. No tester sequence lowers ``test_mode`` that soon after a
+       release, and the stated sequence is not simulated.
+   * - R27
+     - Synthesis of release 1.2's patched RTL warns that runs from power-up
+       can give an unknown where the RTL has a value, at the BG SRAM's read
+       enables (``B_MEN``, ``B_REN``), chosen by ``u_cam_ingest``'s burst
+       state, which the unreset ``line_in`` reaches. The base's synthesis
+       gives no such warning, and no run record mentioned it.
+     - low
+     - None needed. With ``cam_clk`` running during the reset, as the
+       interface requires, ``line_in`` and ``frame_in`` load the pins on
+       every edge, and from the second edge that samples the reset low the
+       BG ports are disabled or the logic behind them is held in reset.
+       The unknown reaches an enabled port only when the valids are
+       undriven at the edge that releases the logic, or in test mode with
+       no clock edge before the release. The interface now asks for the
+       valids to be driven from that edge.
+     - ``tests/units/reset/bg_power_up_tb.sv`` powers up from unknown with
+       the valids high across the release and fails on an unknown BG pin
+       while its port is enabled. It passes on releases 1.1 to 1.3 in both
+       modes, and fails with the port enable forced on and with the valids
+       undriven through the release (run r19).
+   * - R28
+     - Once a taken packet outlives a cam reset, ordering the reader's
+       candidates by sequence breaks, because the reset restarts the
+       writer's count. L0 in half 0 (sequence 0) streams, packet P in half 1
+       (sequence 1) is taken, ``bin_ready`` is held low past the stall rule
+       so P stays unread, a cam reset comes, and line L2 is offered in half
+       0 with sequence 0. By sequence L2 runs first, without P's value, and
+       a packet Q to the same register sent after the reset would be
+       overwritten by the older P.
+     - medium
+     - The reader orders candidates by arrival, with one register of the
+       older half, and uses the sequence numbers only when both halves
+       arrive in one cycle. Found on the plan, fixed in the same ECO.
+     - ``packet_reset_tb.sv``, the case above and the same with Q: fails
+       on release 1.2's RTL and passes on the patched RTL (run r19).

@@ -297,6 +297,28 @@ states. Its pins, LEF abstract and outline are those of release 1.1, so a
 chip placed with release 1.1's abstract takes release 1.2's views as they
 are.
 
+Erratum: releases 1.0 to 1.2
+----------------------------
+
+In releases 1.0 (commit 09c8595), 1.1 (commit c71f949) and 1.2 (commit
+afe2685) a cam reset can lose a core register or table packet (target 1, 2
+or 3) that was written whole and offered to the core side but not yet read.
+The core side takes such a packet only when it starts to read it, after the
+line in front of it has left the dispersion stage, so a packet can wait up
+to about 1,100 core cycles. A cam reset in that time loses it without a
+dropped-packet report. The lines that follow then run on the previous
+register value or, where the lost packet was one of the four DISP packets,
+on a table that mixes old and new entries.
+
+A sender avoids it with those releases by sending the whole core
+configuration again after every cam reset, before the next frame. Release
+1.3 takes the packet as soon as it is offered, so that a cam reset loses it
+only within a few cycles of its last word, which ``doc/interface.rst``
+states under Resets with the sender's rule. Release 1.3 adds two rules that
+also hold for the earlier releases and cost them nothing: after a core
+reset, send the whole core configuration again, and keep the spacing of 544
+(522) cam cycles between starts across a cam reset.
+
 Fill and density
 ----------------
 

@@ -58,7 +58,11 @@ periods, rounded to the nearest whole ``cam_clk`` cycle: 544 cycles at
 sender. It keeps a free bank half ready at every start, provided
 that ``bin_ready`` was low for no more than 64 core cycles in total during the
 2,176 core cycles before the start. A longer stall holds the reader, and a
-line or packet that then finds no free half is dropped whole.
+line or packet that then finds no free half is dropped whole. The rule
+counts across a cam reset: from release 1.3 a half that holds a packet taken
+by the core side stays busy through the reset until the packet is read, so
+the first start after a cam reset must also come at least 544 (522) cam
+cycles after the last start before it.
 
 Dropped packets
 ~~~~~~~~~~~~~~~
@@ -74,7 +78,8 @@ accepted in this state. To recover, resend the configuration and then
 ``RESUME``; lines that start after the ``RESUME`` packet ends are processed
 with the new configuration. You will see the state as lines missing from the
 bins. A cam reset leaves this state, and a packet cut by a cam reset does not
-enter it, so resend such a packet after the reset.
+enter it, so resend such a packet after the reset. Which packets a cam reset
+cuts is given under Resets.
 
 A burst that starts as a packet stays a packet if ``cam_frame_valid`` rises
 during it, and every word up to the fall of ``cam_line_valid`` belongs to it.
@@ -123,7 +128,9 @@ in four.
 Cam register packets take effect when the packet ends. Core register and
 table packets pass through a bank half, so they stay in order with the lines:
 they are applied once the line before them has left the dispersion stage
-and before the line after them starts.
+and before the line after them starts. From release 1.3 the core side takes
+such a packet from its half as soon as the half is offered, a few cycles
+after the packet's last word, and keeps it until it is applied.
 
 Registers
 ---------
@@ -167,8 +174,10 @@ PHASE, DISP and a bank half taken by the reader keep their contents. The cam dom
 domain's bank port B, PHASE, DISP and the FFT delays. In ``test_mode`` the
 synchronizers are bypassed and the reset inputs act at once.
 
-While the cam domain is in reset the camera inputs are ignored. After its
-release, packets are accepted from the first rise of ``cam_line_valid`` while
+While the cam domain is in reset the camera inputs are ignored. Drive
+``cam_line_valid`` and ``cam_frame_valid`` to defined levels from the edge
+that releases the logic on, because from release 1.2 that edge samples them.
+After its release, packets are accepted from the first rise of ``cam_line_valid`` while
 ``cam_frame_valid`` is low, and lines from the next rise of
 ``cam_frame_valid``; a level already high at the release is not a rise.
 A rise is a valid sampled low on one edge and high on the next. The first
@@ -188,18 +197,50 @@ A cam reset alone:
 A line that the reader has already taken is read whole. A line offered but
 not yet taken when the cleared ``full`` flag reaches the reader is dropped.
 
+A core register or table packet that the reader has taken is read and
+applied whole, in order, whatever the cam side does after. A cam reset cuts
+such a packet only if it acts before the reader takes it: the packet is then
+lost without entering the dropped-packet state. Counted in whole cam cycles
+from the cycle that carries the packet's last word to the fall of
+``cam_rst_n``, the packet is lost at 5 cycles or fewer and kept from 6 on in
+functional mode, and lost at 7 or fewer and kept from 8 on in test mode, at
+both grades. If ``cam_rst_n`` falls within 10 cam cycles after a packet's
+last word, resend the packet after the reset. Releases 1.0 to 1.2 lose
+every packet that is offered but not yet read when a cam reset comes (see
+the erratum in the integration notes).
+
 A core reset alone loses every line in the core pipeline, empties the FIFO,
 holds ``bin_valid`` low and returns the core registers to their defaults.
-The halves that the reader held are released. A line still offered by the
-writer is taken after the reset.
+The halves that the reader held are released. A line or packet still
+offered by the writer is taken after the reset. From release 1.3 a core
+reset also loses every packet that the reader has taken but not yet read,
+and the rest of one that it is reading. The table entries that such a packet
+wrote before the reset keep their new values, and the rest keep their old
+ones. After a core reset, resend the whole core configuration, registers and
+tables, before the next frame.
+
+Test mode is left with the resets asserted: hold ``cam_rst_n`` and
+``core_rst_n`` low, lower ``test_mode``, and release the resets at least
+four cycles of each clock later. The logic then leaves reset through the
+synchronizers as described above. If ``test_mode`` falls less than three
+edges of a clock after that clock's reset was released in test mode, the
+synchronizer still holds the reset, and the domain goes back into reset
+until the synchronizer releases it three edges after its release. Whatever
+the domain held is then lost.
 
 Where requests meet
 -------------------
 
 * Writer and reader never share a half: the handshake gives a half to one
   side at a time.
-* Both halves full: the reader takes the older by sequence. A new line then
-  finds no free half and is dropped.
+* Both halves full: the reader takes lines and packets in the order in which
+  they were offered. Only when both halves are offered in the same cycle,
+  as after a core reset, does it take the older by sequence. A new line then
+  finds no free half and is dropped. Releases 1.0 to 1.2 always go by
+  sequence.
+* A packet taken before a cam reset and a packet to the same register sent
+  after it: the later packet wins, because the taken packet is applied
+  first.
 * A packet and a line: a core register or table packet is applied between
   the line before it and the line after it, whatever their timing.
 * PHASE and DISP writes never meet a read, because packets wait for the

@@ -500,3 +500,74 @@ equivalence checks (run r16). The 125 MHz grade then runs its timing round
 configuration, ``signoff/ascan_eco1.toml`` and
 ``signoff/ascan125_eco1.toml``, with the locked limits unchanged and a
 ``[frozen]`` table whose start is release 1.1's routed base.
+
+Release 1.3: packets taken when offered
+---------------------------------------
+
+In releases 1.0 to 1.2 the reader takes a half only when it starts to read
+it. A core register or table packet waits for the line in front of it to
+leave the dispersion stage and for the pipeline to go idle, so it can sit
+offered for about 1,100 core cycles. A cam reset in that time clears
+``full``, the reader never sees the half again, and the packet is lost
+without a dropped-packet report (finding R25). The next frame then runs on
+the old register value or, with a DISP packet among four, on a mixed table.
+
+In release 1.3 the reader takes a packet half as soon as it sees it offered
+and records it in ``packet_held[h]``. The packet is read later under the
+same conditions as before, and ``packet_held[h]`` clears when its read
+starts. Lines are still taken when they start. A taken half is read whole
+whatever the cam side does, as a taken line already was.
+
+A taken packet outlives a cam reset, which restarts the writer's sequence
+count, so the sequence numbers no longer order the halves (finding R28).
+The reader orders its candidates by arrival instead. A half is a candidate
+while it is offered or holds a packet. ``older_half`` records the candidate
+picked in the previous cycle, and ``candidate_seen`` whether there was one.
+When both halves are candidates, the reader picks ``older_half`` if a
+candidate was seen in the previous cycle, since a half that becomes a
+candidate while the other already is one is the newer. Only when both
+arrive in the same cycle, as after a core reset, do the sequence numbers
+decide.
+
+The window that remains, from a packet's last word to the reader's take, is
+7.5 cam cycles to ``full`` rising, then two synchronizer stages and the take
+register on ``core_clk``. ``tests/units/reader/packet_reset_tb.sv`` sweeps
+the cam reset over every cam cycle from the packet's last word to past the
+end of its read. The packet is lost at offsets up to 5 and kept from 6 in
+functional mode, and lost up to 7 and kept from 8 in test mode, where the
+reset acts without the synchronizer's delay. The interface states these
+figures with a sender's rule of 10 cycles.
+
+Two consequences are visible at the ports and are stated in the interface.
+A core reset now loses a packet that is taken or being read, where an
+offered packet used to survive it, so the sender resends the core
+configuration after a core reset. A half that holds a taken packet stays
+busy through a cam reset, so the start rule of 544 (522) cam cycles counts
+across a cam reset.
+
+The change is made as an ECO on release 1.2's routed database (release
+1.1's base with the metal fix of R24), which make still rebuilds from the
+frozen sources. The reader's change is ``eco/line_reader.patch``, applied
+after release 1.2's patches to the copy in ``build/eco2/src``. No tool
+computes the netlist change:
+
+#. ``make eco2-synth`` synthesizes the patched RTL.
+#. ``scripts/eco_cones.py`` gives every net of both netlists a signature,
+   its values over 4,096 random vectors applied at the registers, macros
+   and ports, together with the set of those cut points that it depends on.
+   A register of the reader whose data pins differ between the netlists has
+   new logic, and its fan-in is copied gate by gate from the synthesized
+   netlist down to nets that the routed netlist already carries. Matching
+   the cut points as well as the values keeps rare conditions, such as an
+   idle pipeline, from passing for equal. Against release 1.2's own
+   synthesis the script finds no difference at all.
+#. ``flow/eco2.tcl`` adds the cells, moves the changed register pins to the
+   new cones, removes the gates left without loads, places the new cells in
+   free sites near the reader with every start cell locked, stitches each
+   new flop into the nearest ``core_clk`` chain, hangs it on the nearest
+   ``core_clk`` leaf with room under the fanout limit of 8, repairs the new
+   logic alone and routes the changed nets.
+
+The equivalence checks then prove the result against the synthesized
+patched RTL and against the patched RTL itself. The sign-off configurations
+are ``signoff/ascan_eco2.toml`` and ``signoff/ascan125_eco2.toml``.
