@@ -160,4 +160,5 @@ Not checked
   ``u_cam_reset.access_en`` stuck at 1 and ``u_core_config.address[2]``
   inverted. The access enable acts only in the cycle before a reset clears
   the logic, on a line or packet that the reset drops anyway, so no
-  zero-delay simulation sees it. It is listed in the README.
+  zero-delay simulation sees it. It is listed among the open items in
+  ``doc/release_notes.rst``.

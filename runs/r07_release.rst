@@ -33,6 +33,6 @@ layout equal to its start (the tool row of r05).
 Not checked
 -----------
 
-* The items that stay open in the README: the ``frozen`` tool row, density
-  and fill, the ``rtl`` check's random compare points, three surviving
-  mutants and one unreached branch.
+* The items that stay open in ``doc/release_notes.rst``: the ``frozen``
+  tool row, density and fill, the ``rtl`` check's random compare points,
+  three surviving mutants and one unreached branch.

@@ -103,7 +103,8 @@ Not checked
 
 * The 125 MHz grade can't pass a release run while its ``frozen`` tool row
   is open, so none was made.
-* The items that stay open in the README: the ``frozen`` tool row, density
-  and fill, the ``rtl`` check's random compare points, the two surviving
-  mutants (three at a release), one unreached branch, the stall sweep tied
-  to the latency, and the reset unit test's pin-edge check in test mode.
+* The items that stay open in ``doc/release_notes.rst``: the ``frozen``
+  tool row, density and fill, the ``rtl`` check's random compare points,
+  the two surviving mutants (three at a release), one unreached branch, the
+  stall sweep tied to the latency, and the reset unit test's pin-edge check
+  in test mode.

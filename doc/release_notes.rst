@@ -1,0 +1,234 @@
+Release notes
+=============
+
+Every release of ``ascan`` is one commit that ``make signoff`` rebuilds
+from a clean clone. The newest release comes first. Each figure names the
+run it comes from, and the run records are in ``runs/``.
+
+Release 1.3
+-----------
+
+.. release 1.3 figures follow its sign-off
+
+Release 1.2
+-----------
+
+Release 1.2 is commit afe2685 (tag ``release-1.2``). It is release 1.1's
+routed database with a metal fix at the camera inputs, so that a rise on
+the first edge after a cam reset is no longer lost.
+
+The fault
+~~~~~~~~~
+
+Release 1.2 fixes finding R24 (see ``doc/design_review.rst``). A rise of
+``cam_line_valid`` or ``cam_frame_valid`` first sampled on the edge after
+the cam logic leaves reset was lost. A packet sent there was neither
+applied nor reported as dropped, and a frame rising there lost every line.
+Releases 1.0 and 1.1 have the fault, and ``doc/integration.rst`` gives
+their erratum.
+
+The fix
+~~~~~~~
+
+The fix is an ECO on release 1.1's routed database, which make still
+rebuilds from the frozen RTL and scripts. Release 1.2 keeps release 1.1's
+RTL as it is. The RTL change and the bench's new cases are patches in
+``eco/``, applied to a copy, and the new directed test is
+``tests/units/reset/release_edge_tb.sv``. Both fail on release 1.1's RTL
+and pass on the patched RTL (run r16), and sign-off runs both on the fixed
+netlists.
+
+``flow/eco1.tcl`` moves the ``RESET_B`` pins of the two input registers to
+a tie-high net and each data inverter from the flop's D pin to its output,
+in metal and vias alone. The reason the inverters moved is given in
+``doc/specification.rst``. Sign-off's ``frozen`` check against release
+1.1's routed base found 0 cells added, removed, resized or moved, and 8
+nets rerouted, with the base layers, clock tree, pins and outline kept. The
+rerouted nets touch Metal1 to Metal5 and Via1 to Via4
+(``eco1_changes.rpt``), and add 389 um of wire.
+
+The LEF abstract, the scan chain description and the SDC files are release
+1.1's byte for byte, and the Liberty views have the same pins. A chip
+placed with release 1.1's abstract therefore takes release 1.2's views as
+they are. The pins keep the positions that release 1.0 handed off.
+
+Verdicts
+~~~~~~~~
+
+The whole sign-off of the fixed database ended SIGNOFF PASS at 8.333 ns
+(``signoff/ascan_eco1.toml``) and at 8.0 ns after the 125 MHz round
+(``signoff/ascan125_eco1.toml``). Each run had 30 checks over both modes
+and the slow, typical and fast corners (run r17), and the project's own
+checks passed. The two sign-off runs took 40 minutes side by side in r17,
+most of it in DRC.
+
+=======  ==============================  ==================  ==================
+grade    configuration                   sign-off (r17,      ``--release``
+                                         r18)                (r18)
+=======  ==============================  ==================  ==================
+120 MHz  ``signoff/ascan_eco1.toml``     SIGNOFF PASS        SIGNOFF PASS
+125 MHz  ``signoff/ascan125_eco1.toml``  SIGNOFF PASS        SIGNOFF PASS
+=======  ==============================  ==================  ==================
+
+Release 1.2's 125 MHz grade starts from release 1.1's base and ends on the
+fixed layout, so its ``frozen`` check compares the two and passes. Release
+1.1's own configurations are unchanged (see `Release 1.1`_).
+
+From a clean clone of afe2685, ``make signoff`` exited 0 after 48 min (run
+r18). It rebuilt release 1.1's base and the fixed layout of r17 byte for
+byte (``final.def`` a318d8d7, GDS aca7681e for both grades), found all 18
+recorded figures of each grade equal, and wrote both grades' hand-off
+views. Their files have r17's sums but for the SPEF files' ``*DATE`` line.
+CI took 7 min 39 s on a fresh clone of the same commit, beside the release
+run.
+
+Every figure of the README's targets table comes from run r17 on commit
+b63030b. Its two sign-off runs recorded them in ``runs/signoff.csv``
+(``final.def`` sha256 a318d8d7, the same for both grades), and the own
+checks followed it. The placed utilization is release 1.1's (r14), since
+the fix moved no cell. Run r18 gave every figure again.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=============================  ======================  ======================
+figure                         release 1.1 (r14)       release 1.2 (r17)
+=============================  ======================  ======================
+setup at 8.333 ns and 8.0 ns   +0.594, +0.261 ns       +0.594, +0.261 ns
+hold, both grades              +0.080 ns               +0.064 ns
+power at 120 and 125 MHz       81.7, 85.1 mW           81.7, 85.1 mW
+wire length                    2,609,542 um            2,609,931 um
+routed cells, cell area        53,595, 974,021 um2     53,595, 974,021 um2
+DRC, LVS                       0, matched              0, matched
+125 MHz verdict                SIGNOFF OPEN (tool      SIGNOFF PASS
+                               row)
+=============================  ======================  ======================
+
+The hold slack fell by 16 ps on the path from ``cam_frame_valid`` to its
+register, which lost the inverter before D.
+
+What ``make signoff`` covers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds release 1.1's base, applies the fix, runs the
+125 MHz round, signs off both fixed grades side by side and writes their
+views. It does not sign off the unfixed base again. ``make signoff-1.1``
+runs release 1.1's sequence from this commit, and releases 1.0 and 1.1 stay
+buildable from their own commits.
+
+Open items
+~~~~~~~~~~
+
+* Release 1.1's 125 MHz configuration keeps its ``frozen`` tool row, tried
+  again in r16 with the same refusal. Release 1.2's grades don't need it.
+* In both release 1.2 configurations, ``frozen`` compares the logic of the
+  128 registers of ``cam_ingest`` that read the two valids only through
+  ``equiv`` and ``rtl``. They are listed under ``except``, because against
+  the start, which held the valids inverted, every one of them reads as
+  changed.
+* The new directed test has one check that no input was seen to break:
+  ``bin_valid`` low in the first cycle after a core reset. The port's valid
+  is a register that the reset clears, so it can only be low there, and a
+  copy of the RTL that raised it one cycle later was caught by the test's
+  other checks instead. The test also takes a packet on R + 1 to find a
+  free half, which the interface does not state.
+* Sign-off's DRC notes that density rules were not run. The GDS has no
+  metal fill, which is left to the chip (see ``doc/integration.rst``).
+* Sign-off's ``rtl`` check rests 320 of 28,459 compare points (the
+  dispersion products) on random cycles rather than a proof. The placed
+  netlist is proved equal to the RTL by the equivalence target, and the
+  fixed netlist to the patched RTL by ``make equivalence-eco1`` (run r16).
+* Two mutants survive every bench. ``u_cam_ingest.out_tag`` never reset and
+  ``u_core_config.address[2]`` inverted (flipped and restored before the
+  table write) can't change an output. A third, ``u_cam_reset.access_en``
+  stuck at 1, is caught only by the reset unit test's order check, which
+  sign-off runs as an extra bench. A release run counts the top-level
+  bench alone, and there it survives, because the bench sees only the
+  ports.
+* One branch (the -j rotation's clamp at -8192) is not reached by the
+  bench.
+* A stall sweep in the bench that catches one mutant depends on the
+  pipeline's present latency (see ``tb/README.rst``).
+* In test mode the reset reaches the logic at the tester's edge, so the
+  reset unit test's pin-edge check fails when run in that mode (254 pin
+  changes off an edge). No configured run uses it.
+* Sign-off's utilization, which counts the trees and repair buffers, is
+  58.1%, above the floorplan check's band. The check holds the placed
+  design (56.8%) and the band stays as it is.
+* The ring power was measured at full rate. Stalls were not measured.
+* The hand-off views read back 35 ps of setup slack below sign-off's
+  (14 ps of hold in release 1.2, 10 ps in release 1.1), from one
+  conditional arc that the two timers give differently (r14). The views
+  are the pessimistic side. Which arc each timer took was not traced.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c71f949 (tag ``release-1.1``). Its RTL freeze is
+commit 8790e95, in which the delays of 64 to 4 words of FFT stages 4 to 10
+became gated rings. A ring clocks one word per advance instead of the whole
+delay (see ``doc/specification.rst``). This took the power from 100.2 to
+81.7 mW (runs r11 to r14).
+
+Verdicts
+~~~~~~~~
+
+From a clean clone of c71f949, ``make signoff`` took 1 h 6 min (run r15),
+rebuilt r14's layout byte for byte (``final.def`` 719de69a, GDS 5293c732
+for both grades) and wrote both grades' hand-off views.
+
+=============  ======================================  =========================================
+grade          verdict                                 stand-in
+=============  ======================================  =========================================
+120 MHz base   SIGNOFF PASS, and SIGNOFF PASS with
+               ``--release``
+125 MHz        SIGNOFF OPEN, on the ``frozen`` tool    the round's own count (0 cells touched)
+               row alone, and SIGNOFF FAIL with        and the equal DEF sums, handed off with
+               ``--release``, which takes no open row  the views
+=============  ======================================  =========================================
+
+The 125 MHz grade stays SIGNOFF OPEN on the ``frozen`` tool row in
+``signoff/pending``. The check refuses a final layout equal to its start,
+and release 1.1's round made no edit. Release 1.2 leaves release 1.1's
+configurations unchanged, so the base stays signed off and the 125 MHz
+grade stays open.
+
+Power and size against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is taken on the workload at the typical corner, by part, with each
+part's share of the clock tree (``make power-split``).
+
+===================================================  ======================  ======================
+figure                                               release 1.0 (r10, r11)  release 1.1 (r14, r15)
+===================================================  ======================  ======================
+FFT flop delays, 64 to 1 words                       29.1 mW                 10.7 mW
+FFT, other logic                                     18.0 mW                 17.7 mW
+FFT SRAM delays                                      23.9 mW                 23.9 mW
+interpolator, k-remap, dispersion, output, control   17.0 mW                 17.0 mW
+cam side, banks and BG                               12.1 mW                 12.4 mW
+total, 120 MHz                                       100.2 mW                81.7 mW
+total, 125 MHz                                       104.4 mW                85.1 mW
+routed cells                                         48,773                  53,595
+cell area                                            911,500 um2             974,021 um2
+utilization, placed and routed                       55.3%, 56.3%            56.8%, 58.1%
+setup at 8.333 ns and 8.0 ns                         +0.529, +0.196 ns       +0.594, +0.261 ns
+hold                                                 +0.080 ns               +0.080 ns
+===================================================  ======================  ======================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 09c8595 (tag ``release-1.0``), signed off at 120 MHz
+in run r10 and still buildable from that commit. Its base also passed the
+release run (``--release``). The 125 MHz grade stayed SIGNOFF OPEN on the
+``frozen`` tool row, and no release run was made for it because the open
+row would fail there. The figures are in ``runs/r10_release_1_0.rst``, and
+the power and size are compared with release 1.1's above.
+
+The RTL was first frozen at commit a5d28f1 and changed at 8c21446 for
+review findings R12 to R15 (run r04). The outline was fixed at the first
+freeze (``frozen_core_um`` in ``flow/settings.tcl``). The specification's
+locked limits hold it as a goal of at most 3,654,100 um2 of die area, which
+every configuration meets (3,654,020 um2). Later releases keep the pin
+positions that release 1.0 handed off.
