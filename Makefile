@@ -272,7 +272,7 @@ $(ECO2_LAYOUT_DIR)/final.def: $(ECO2_LAYOUT_DIR)/eco2.sha256
 	ECO_OUT=$(ECO2_LAYOUT_DIR) ECO_PLAN=$(ECO2_LAYOUT_DIR)/cones.txt $(call layout_stage,flow/eco2.tcl,,$(ECO1_LAYOUT_DIR)) 2>&1 \
 	  | tee $(ECO2_BUILD)/logs/eco2.log
 	$(call check_logs,eco2,$(ECO2_BUILD)/logs/eco2.log)
-	python3 scripts/eco_changes.py --start $(LAYOUT_DIR)/final.def --final $@ --out $(ECO2_LAYOUT_DIR)/reports/eco_changes.rpt
+	python3 scripts/eco_changes.py --start $(ECO1_LAYOUT_DIR)/final.def --final $@ --out $(ECO2_LAYOUT_DIR)/reports/eco_changes.rpt
 
 $(ECO2_LAYOUT_DIR)/final.gds: $(ECO2_LAYOUT_DIR)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd views_file=$(ECO2_LAYOUT_DIR)/final_views.txt -rd gds_file=$@ \
@@ -301,7 +301,7 @@ $(ECO2_125_LAYOUT_DIR)/final.def: $(ECO2_125_LAYOUT_DIR)/eco.sha256
 	  $(call layout_stage,flow/eco.tcl,,$(ECO2_LAYOUT_DIR)) 2>&1 | tee $(ECO2_125_BUILD)/logs/eco.log
 	$(call check_logs,eco,$(ECO2_125_BUILD)/logs/eco.log)
 	sha256sum $(ECO2_LAYOUT_DIR)/final.def $@ | tee $(ECO2_125_LAYOUT_DIR)/reports/def_sums.txt
-	python3 scripts/eco_changes.py --start $(LAYOUT_DIR)/final.def --final $@ --out $(ECO2_125_LAYOUT_DIR)/reports/eco_changes.rpt
+	python3 scripts/eco_changes.py --start $(ECO1_LAYOUT_DIR)/final.def --final $@ --out $(ECO2_125_LAYOUT_DIR)/reports/eco_changes.rpt
 
 $(ECO2_125_LAYOUT_DIR)/final.gds: $(ECO2_125_LAYOUT_DIR)/final.def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd views_file=$(ECO2_125_LAYOUT_DIR)/final_views.txt -rd gds_file=$@ \

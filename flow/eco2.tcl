@@ -420,7 +420,10 @@ foreach register $new_registers {
 
 # Size and buffer the new logic alone. The new cells sit where free sites
 # were, up to a few hundred microns from the reader, so their cones are
-# repaired at placement with every start cell and net held as it is.
+# repaired at placement with every start cell held as it is, and every start
+# net too but those that gained or lost a pin, which may get a buffer.
+# Sign-off reads the slow corner's wires 12% heavier than this estimate, so
+# slew and capacitance are repaired with a margin.
 set new_names [dict create]
 foreach inst $new_insts {
   dict set new_names [$inst getName] 1
@@ -434,6 +437,7 @@ foreach inst [$block getInsts] {
 set held_nets {}
 foreach net [$block getNets] {
   if {[string match eco2_* [$net getName]] || [$net isDoNotTouch] || [$net isSpecial]} continue
+  if {[dict exists $touched_nets [$net getName]]} continue
   set driver_is_new 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} { set driver_is_new 1 }
@@ -444,8 +448,9 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 set eco2_setup_margin 0.1
+set eco2_electrical_margin 20
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin $eco2_electrical_margin -cap_margin $eco2_electrical_margin
 check_moves "repair_design"
 repair_timing -setup -setup_margin $eco2_setup_margin
 check_moves "repair_timing -setup"

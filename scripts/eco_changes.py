@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""What a metal ECO changed between two routed DEF files."""
+"""What an ECO changed between two routed DEF files."""
 
 import argparse
 import re
@@ -109,6 +109,17 @@ def main():
     # cells
     start_cells = {name: component(text) for name, text in entries(start['COMPONENTS']).items()}
     final_cells = {name: component(text) for name, text in entries(final['COMPONENTS']).items()}
+    # Fill cells are counted apart, since an ECO with new cells takes their sites.
+    def is_fill(cells, name):
+        return cells[name][0].startswith(('sg13g2_fill', 'sg13g2_decap'))
+
+    fill_added = [name for name in set(final_cells) - set(start_cells) if is_fill(final_cells, name)]
+    fill_removed = [name for name in set(start_cells) - set(final_cells) if is_fill(start_cells, name)]
+    for name in set(start_cells) & set(final_cells):
+        if is_fill(start_cells, name) != is_fill(final_cells, name):
+            sys.exit(f'eco_changes: FAIL: {name} is fill in one layout only')
+    start_cells = {name: value for name, value in start_cells.items() if not is_fill(start_cells, name)}
+    final_cells = {name: value for name, value in final_cells.items() if not is_fill(final_cells, name)}
     added = sorted(set(final_cells) - set(start_cells))
     removed = sorted(set(start_cells) - set(final_cells))
     kept = set(start_cells) & set(final_cells)
@@ -119,6 +130,8 @@ def main():
     lines.append(f'cells_removed {len(removed)}')
     lines.append(f'cells_resized {len(resized)}')
     lines.append(f'cells_moved {len(moved)}')
+    lines.append(f'fill_added {len(fill_added)}')
+    lines.append(f'fill_removed {len(fill_removed)}')
 
     # pins and supply wiring
     lines.append(f"pins_equal {int(start['PINS'] == final['PINS'])}")

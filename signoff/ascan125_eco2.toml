@@ -120,7 +120,8 @@ reason = "the octant fold limits step to 0 through 128, and each of those codes 
 # Every edit of this release is made on release 1.1's routed database: the
 # metal fix of release 1.2, this release's cones, then the grade's timing
 # round, which may resize, add and move cells but adds no flop. The registers of both
-# fixes are listed under logic, and the four new flops under the clock tree.
+# fixes are listed under logic, with the two registers whose scan input now
+# comes from a new flop, and the four new flops under the clock tree.
 # Placement and base layers are left out, since the fix removes the gates of
 # the old cones and puts its new cells where fill was; flow/eco2.tcl counts
 # instead that no start cell moved or was resized (reports/eco2_figures.rpt),
@@ -134,9 +135,10 @@ except = [
   "u_cam_ingest.step_*", "u_cam_ingest.reseed*", "u_cam_ingest.resume*",
   "u_line_reader.taken*", "u_line_reader.streaming", "u_line_reader.slot*", "u_line_reader.stream_info*",
   "u_line_reader.gather_*", "u_line_reader.reading", "u_line_reader.read_word*", "u_line_reader.packet_half",
-  "u_line_reader.packet_busy", "u_line_reader.packet_held*", "u_line_reader.older_half", "u_line_reader.candidate_seen",
+  "u_line_reader.packet_busy", "u_line_reader.packet_held*", "u_line_reader.older_half*", "u_line_reader.candidate_seen*",
+  "u_line_reader.half_done[1]", "u_line_reader.held_data[91]",
 ]
-reason = "two late fixes on the routed database that make rebuilds from release 1.1. Release 1.2 (R24), in metal: line_in and frame_in lose their reset and hold the valids in their own polarity, and the cam_ingest registers that read them compare as changed because the start held the valids inverted. Release 1.3 (R25, R28): the line reader takes a packet half as soon as it is offered and picks its candidates in order of arrival, which changes the next-state logic of the reader registers listed and adds four flops (packet_held, older_half, candidate_seen), each a scan flop on a core_clk leaf. The gates of the old cones are removed and the new cells go into free sites, so placement and base layers are not kept; no start cell moves or changes size in the fix, and the timing round keeps to the limits of a timing ECO"
+reason = "two late fixes on the routed database that make rebuilds from release 1.1. Release 1.2 (R24), in metal: line_in and frame_in lose their reset and hold the valids in their own polarity, and the cam_ingest registers that read them compare as changed because the start held the valids inverted. Release 1.3 (R25, R28): the line reader takes a packet half as soon as it is offered and picks its candidates in order of arrival, which changes the next-state logic of the reader registers listed and adds four flops (packet_held, older_half, candidate_seen), each a scan flop on a core_clk leaf, stitched into its chain in front of half_done[1], held_data[91], read_word[6] and gather_oldest, whose scan inputs therefore change. The gates of the old cones are removed and the new cells go into free sites, so placement and base layers are not kept; no start cell moves or changes size in the fix, and the timing round keeps to the limits of a timing ECO"
 
 # the grade's own target
 [[goal]]
