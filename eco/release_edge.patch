@@ -28,8 +28,23 @@
      since_start = 0;
    endtask
  
-@@ -419,6 +420,9 @@
+@@ -417,8 +418,24 @@
+   endtask
+ 
    // Take the cam domain through a reset with its inputs low. The levels given are those that edge R
++  // A core reset in the background of a line, run by a process of its own rather than a fork, since a
++  // long initial block compiled for coverage can be split between a fork and its join.
++  event core_reset_start;
++  logic core_reset_busy = 1'b0;
++
++  initial begin : core_reset_process
++    forever begin
++      @(core_reset_start);
++      core_reset_during_line(570);
++      core_reset_busy = 1'b0;
++    end
++  end
++
    // samples, and the task returns after R, so the next word is sampled on R + 1.
    task automatic cam_reset(logic [23:0] word, logic line_valid, logic frame_valid);
 +    // Keep the start rule across the reset, because a half that holds a taken packet stays busy through it.
@@ -38,7 +53,7 @@
      @(negedge cam_clk);
      #(CAM_HALF_NS * 0.27);
      cam_rst_n = 1'b0;
-@@ -541,13 +545,17 @@
+@@ -541,13 +558,17 @@
        line_sent[i] = 0;
      end
      void'($value$plusargs("mode=%s", mode));
@@ -57,3 +72,18 @@
  
      // Assert the power-up resets after time zero, so that in test mode their edge reaches every flop.
      #(1.0);
+@@ -649,10 +670,10 @@
+     send_line(1'b1, 50);
+     send_line(1'b1, 50, 1'b1, 1'b1);
+     send_line(1'b1, 50, 1'b1, 1'b1);
+-    fork
+-      send_line(1'b1, DEFAULT_ZERO);
+-      core_reset_during_line(570);
+-    join
++    core_reset_busy = 1'b1;
++    -> core_reset_start;
++    send_line(1'b1, DEFAULT_ZERO);
++    wait (!core_reset_busy);
+     send_line(1'b1, DEFAULT_ZERO);
+     idle(4);
+     set_frame(1'b0);
