@@ -1058,6 +1058,33 @@ module packet_reset_tb;
     check_frame(1'b0);
   endtask
 
+  // Two lines offered together after a core reset. With the port held in the second line, the third
+  // stalls in its read in half 0 and the fourth waits in half 1. The reset loses the third, and a
+  // fifth line written during the reset takes half 0. Both halves are then offered in the same cycle,
+  // and the fourth line, older by sequence, must start first.
+  task automatic case_both_offered();
+    begin_case("two lines offered in the same cycle after a core reset, the older in half 1");
+    set_frame(1'b1);
+    idle(8);
+    send_line(NO_IMPULSE, ALL_ZERO);
+    send_line(NO_IMPULSE, ALL_ZERO, NO_VALUE, MAY_DROP);
+    hold_entry = last_entry;
+    hold_count = PACK_BINS;
+    send_line(QUARTER_PIXEL[1], zero_now, NO_VALUE, LOST);
+    send_line(QUARTER_PIXEL[1], DEFAULT_ZERO);
+    hold_core_reset();
+    send_line(QUARTER_PIXEL[2], DEFAULT_ZERO);
+    idle(4);
+    set_frame(1'b0);
+    idle(16);
+    release_core_reset();
+    pass_lost_lines();
+    release_hold();
+    zero_now = DEFAULT_ZERO;
+    drain();
+    send_core_words();
+  endtask
+
   initial begin : stimulus
     for (int i = 0; i < LINE_LIMIT; i++) begin
       line_tag[i] = -1;
@@ -1106,6 +1133,7 @@ module packet_reset_tb;
     case_two_waiting();
     case_core_reset();
     case_cut_sweep();
+    case_both_offered();
     finish_test();
   end
 
