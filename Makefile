@@ -19,7 +19,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/trial.mk
 
-.PHONY: all ci own-checks eco2-sources eco2-synth eco2 eco2-125 handoff-eco2 handoff-eco2-125 power-split-eco2 power-split-eco2-125 equivalence-eco2 signoff-function-eco2 signoff-1.2 signoff-function-eco1 equivalence-eco1 signoff-1.1 handoff-eco1 handoff-eco1-125 power-split-eco1 power-split-eco1-125 eco eco1-sources eco1-synth eco1 eco1-125 handoff handoff-eco power-split power-split-eco test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
+.PHONY: all ci own-checks eco2-sources eco2-synth eco2-reference equivalence-eco2-reference eco2 eco2-125 handoff-eco2 handoff-eco2-125 power-split-eco2 power-split-eco2-125 equivalence-eco2 signoff-function-eco2 signoff-1.2 signoff-function-eco1 equivalence-eco1 signoff-1.1 handoff-eco1 handoff-eco1-125 power-split-eco1 power-split-eco1-125 eco eco1-sources eco1-synth eco1 eco1-125 handoff handoff-eco power-split power-split-eco test-model test-cases signoff-function synth floorplan place picture equivalence early check-floorplan \
   cts route final gds routed-picture signoff signoff-quick clean FORCE
 all: place picture check-floorplan
 
@@ -244,6 +244,25 @@ $(ECO2_SYNTH_DIR)/synth.v: $(ECO2_SYNTH_DIR)/inputs.sha256
 	grep -E '^(cells|registers|area) ' build/eco2/logs/synth.log > $(@D)/figures.rpt
 
 eco2-synth: $(ECO2_SYNTH_DIR)/synth.v
+
+# The reference netlist of sign-off's equivalence check: release 1.2's
+# synthesis with the reader's cones taken from the synthesis of the patched
+# RTL. A fresh synthesis builds the FFT's multipliers differently from the
+# routed base, and the check can't decide 20 of their registers (run r20).
+ECO2_REFERENCE := build/eco2/reference/synth.v
+
+$(ECO2_REFERENCE): $(ECO2_SYNTH_DIR)/synth.v $(ECO1_SYNTH_DIR)/synth.v scripts/eco_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --new $(ECO2_SYNTH_DIR)/synth.v --old $(ECO1_SYNTH_DIR)/synth.v \
+	  --liberty $(SLOW_CELL_LIB) $(addprefix --lef ,$(SRAM_LEFS)) --scope u_line_reader. \
+	  --plan $(@D)/cones.txt --report $(@D)/cones.rpt --write-netlist $@
+
+eco2-reference: $(ECO2_REFERENCE)
+
+# the reference netlist against the patched RTL
+equivalence-eco2-reference: $(ECO2_REFERENCE)
+	EQUIV_WORK=build/eco2/equivalence_reference $(call equivalence,$(ECO2_REFERENCE),$(ECO2_SYNTH_DIR)/files.txt,$(ECO1_SYNTH_DIR)/stages) \
+	  2>&1 | tee build/eco2/logs/equivalence_reference.log
 
 # The fix on release 1.2's routed database. The cones that change are found
 # by comparing the synthesized patched RTL with the routed netlist, and
@@ -622,7 +641,7 @@ signoff-1.2: own-checks eco1-sources eco1-synth eco1
 # Release 1.3's sign-off: release 1.1's routed base is rebuilt, fixed in
 # metal as in release 1.2, and then given the reader's new cones. Both grades
 # of the result are signed off side by side, as in release 1.2.
-signoff: own-checks eco1-sources eco1-synth eco1 eco2-sources eco2-synth eco2
+signoff: own-checks eco1-sources eco1-synth eco1 eco2-sources eco2-synth eco2 eco2-reference
 	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO2_LAYOUT_DIR)/final.def
 	signoff run signoff/ascan_eco2.toml --only parasitics --out $(ECO2_BUILD)/signoff_parasitics
 	$(MAKE) eco2-125

@@ -4,8 +4,11 @@ include = "signoff/ascan.limits.toml"
 design = "signoff/ascan125_eco2.design.json"
 
 [files]
-# the patched RTL, synthesized alone, is the reference for equivalence
-synth = "build/eco2/synth/synth.v"
+# Release 1.2's synthesis with the reader's cones from the synthesis of the
+# patched RTL is the reference for equivalence (make eco2-reference), since a
+# fresh synthesis rebuilds the FFT's multipliers in another form than the
+# routed base's, which the check can't decide.
+synth = "build/eco2/reference/synth.v"
 def = "build/ascan125_eco2/layout/final.def"
 gds = "build/ascan125_eco2/layout/final.gds"
 
