@@ -640,18 +640,24 @@ signoff-1.2: own-checks eco1-sources eco1-synth eco1
 
 # Release 1.3's sign-off: release 1.1's routed base is rebuilt, fixed in
 # metal as in release 1.2, and then given the reader's new cones. Both grades
-# of the result are signed off side by side, as in release 1.2.
+# of the result are signed off side by side, as in release 1.2, while the
+# reference netlist of sign-off's equivalence check is proved equal to the
+# patched RTL.
 signoff: own-checks eco1-sources eco1-synth eco1 eco2-sources eco2-synth eco2 eco2-reference
 	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO2_LAYOUT_DIR)/final.def
 	signoff run signoff/ascan_eco2.toml --only parasitics --out $(ECO2_BUILD)/signoff_parasitics
 	$(MAKE) eco2-125
 	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO2_125_LAYOUT_DIR)/final.def
-	mkdir -p $(ECO2_BUILD)/logs $(ECO2_125_BUILD)/logs
-	signoff run signoff/ascan125_eco2.toml --out $(ECO2_125_BUILD)/signoff > $(ECO2_125_BUILD)/logs/signoff.log 2>&1 & \
-	  grade125=$$!; base=0; grade=0; \
+	mkdir -p $(ECO2_BUILD)/logs $(ECO2_125_BUILD)/logs build/eco2/logs
+	$(MAKE) equivalence-eco2-reference > build/eco2/logs/equivalence_reference_make.log 2>&1 & \
+	  reference=$$!; \
+	  signoff run signoff/ascan125_eco2.toml --out $(ECO2_125_BUILD)/signoff > $(ECO2_125_BUILD)/logs/signoff.log 2>&1 & \
+	  grade125=$$!; base=0; grade=0; proof=0; \
 	  signoff run signoff/ascan_eco2.toml --out $(ECO2_BUILD)/signoff 2>&1 | tee $(ECO2_BUILD)/logs/signoff.log || base=$$?; \
 	  wait $$grade125 || grade=$$?; cat $(ECO2_125_BUILD)/logs/signoff.log; \
-	  echo "sign-off exit status: $$base at 120 MHz, $$grade at 125 MHz"; test $$base -eq 0 -a $$grade -eq 0
+	  wait $$reference || proof=$$?; tail -3 build/eco2/logs/equivalence_reference_make.log; \
+	  echo "sign-off exit status: $$base at 120 MHz, $$grade at 125 MHz; reference netlist proof: $$proof"; \
+	  test $$base -eq 0 -a $$grade -eq 0 -a $$proof -eq 0
 	$(MAKE) clock-check CHECK_LAYOUT=$(ECO2_LAYOUT_DIR)/final.def \
 	  CHECK_SPEF='$(ECO2_BUILD)/signoff/parasitics/{library_corner}.spef'
 	$(MAKE) clock-check CHECK_LAYOUT=$(ECO2_125_LAYOUT_DIR)/final.def \
