@@ -6,30 +6,30 @@ and ten scan chains, in two speed grades. Both grades are the same routed
 layout. The 125 MHz grade differs only in its constraints and in the timing
 views written from them, because its timing ECO round found nothing to
 repair. This guide gives what you must meet when you place the block in the
-chip, and what you get from it. The views are those of release 1.2, which
-is release 1.1's routed layout with a metal fix at the camera inputs (see
-the erratum below). Its figures come from run r17 (``final.def`` SHA-256
-``a318d8d7``) and equal those of release 1.1 (runs r14 and r15,
-``final.def`` ``719de69a``) except where a table says otherwise. Releases
-1.0 (commit 09c8595) and 1.1 (commit c71f949) have the same outline, pin
-positions and ports, and release 1.1's LEF abstract is byte for byte that of
-release 1.2, so either abstract places the same.
+chip, and what you get from it. The views are those of release 1.3, which
+is release 1.1's routed layout with the metal fix of release 1.2 at the
+camera inputs and a functional ECO in the line reader (see the errata
+below). Its figures come from run r20 (``final.def`` SHA-256 ``cb33f01b``)
+and equal those of release 1.1 (runs r14 and r15, ``final.def``
+``719de69a``) except where a table says otherwise. Releases 1.0 (commit
+09c8595), 1.1 (commit c71f949) and 1.2 (commit afe2685) have the same
+outline, pin positions and ports, and release 1.1's LEF abstract is byte for
+byte that of release 1.3, so any of these abstracts places the same.
 
 Views
 -----
 
 ``make signoff`` writes the base grade's views to
-``build/ascan_eco1/handoff/`` and those of the 125 MHz grade to
-``build/ascan125_eco1/handoff/``. You can rebuild either set alone with
-``make handoff-eco1`` or ``make handoff-eco1-125`` once that grade's
+``build/ascan_eco2/handoff/`` and those of the 125 MHz grade to
+``build/ascan125_eco2/handoff/``. You can rebuild either set alone with
+``make handoff-eco2`` or ``make handoff-eco2-125`` once that grade's
 sign-off run has left its parasitics. ``SHA256SUMS`` in each folder lists
 every file. The GDS is written without time stamps, so a rebuild of the same
 layout gives the same GDS sum. The SPEF files keep the extractor's
 ``*DATE`` line, so their sums differ from run to run even where the
-parasitics are equal. The sums of release 1.2's views, and what differs from
-release 1.1's, are in ``runs/r17_release_1_2_signoff.rst``. ``make
-signoff-1.1``, ``make handoff`` and ``make handoff-eco`` still write release
-1.1's views to ``build/ascan/handoff/`` and ``build/ascan125/handoff/``.
+parasitics are equal. What differs from release 1.2's views is in
+``runs/r20_release_1_3_signoff.rst``. ``make signoff-1.2`` and ``make
+signoff-1.1`` still write the earlier releases' views.
 
 =========================  ===============================================================
 file                       contents
@@ -45,8 +45,11 @@ file                       contents
 ``ascan_shift.sdc``        scan shift mode
 ``ascan_scan.txt``         scan chains in shift order
 ``readback.rpt``           what was read back from these views, and the result
-``eco1_changes.rpt``       the metal fix against release 1.1's routed base: cells, pins,
+``eco_changes.rpt``        the fix against release 1.2's routed database: cells, fill, pins,
                            supply wiring, nets reconnected and rerouted, layers touched
+``eco2_figures.rpt``       120 MHz only: the fix's own count of cells added and removed, area
+                           added, the chains and clock leaves of the new flops, removed gates
+``cones.rpt``              120 MHz only: the registers whose logic changed and the gates added
 ``eco_figures.rpt``        125 MHz only: the ECO round's count of edits and its slack
 ``def_sums.txt``           125 MHz only: SHA-256 of the fixed and the round's final DEF
 =========================  ===============================================================
@@ -60,8 +63,9 @@ GDS, LEF, netlist, SDC, scan chains         the routed database (``layout/final.
 SPEF                                        the grade's own sign-off run (``signoff/parasitics``)
 Liberty                                     the routed database timed on that SPEF, one corner
                                             a session
-``eco1_changes.rpt``                        the metal fix (``make eco1``)
-``eco_figures.rpt``, ``def_sums.txt``       the 125 MHz ECO round (``make eco1-125``)
+``eco_changes.rpt``, ``eco2_figures.rpt``,  the functional ECO (``make eco2``)
+``cones.rpt``
+``eco_figures.rpt``, ``def_sums.txt``       the 125 MHz ECO round (``make eco2-125``)
 ==========================================  ===================================================
 
 The sign-off SPEFs carry 1.12 and 0.88 times the nominal capacitance at the
@@ -246,7 +250,7 @@ chain       clock       ports                       flops
 ==========  ==========  ==========================  ======
 0           cam_clk     scan_in[0], scan_out[0]     574
 1 to 8      core_clk    scan_in[N], scan_out[N]     877
-9           core_clk    scan_in[9], scan_out[9]     871
+9           core_clk    scan_in[9], scan_out[9]     875
 ==========  ==========  ==========================  ======
 
 Shift with ``scan_en`` and ``test_mode`` high and both clocks at 40 ns.
@@ -330,7 +334,7 @@ Read-back
 ---------
 
 Each grade's views were read back once, in fresh sessions of the layout
-tool, as the chip will read them (``readback.rpt``, runs r15 and r17):
+tool, as the chip will read them (``readback.rpt``, runs r15, r17 and r20):
 
 * The LEF, with the kit's technology and cell LEFs, gives a block macro of
   the die's size whose 95 signal pins equal the netlist's ports and
@@ -339,11 +343,11 @@ tool, as the chip will read them (``readback.rpt``, runs r15 and r17):
   instantiates ``ascan`` links to the LEF macro and the Liberty cell.
 * For each corner in a session of its own, the timer read ``ascan.v`` with
   the kit's Liberty, both SDCs and that corner's SPEF. Every loaded net was
-  annotated. The worst setup slack is 35 ps below sign-off's (+0.559 ns in
-  the base and +0.226 ns at 125 MHz, against +0.594 and +0.261 ns), and the
-  worst hold 14 ps below in release 1.2 (+0.050 ns against +0.064 ns;
-  10 ps in release 1.1). On the worst setup
-  path one cell's arc (``_59794_``, ``sg13g2_o21ai_1`` from ``B1``, whose
+  annotated. In release 1.3 the worst setup slack is 35 ps below sign-off's
+  (+0.553 ns in the base and +0.220 ns at 125 MHz, against +0.588 and
+  +0.255 ns), and the worst hold 12 ps below (+0.052 ns against +0.064 ns).
+  In release 1.2 the setup was also 35 ps below. On its worst setup path
+  one cell's arc (``_59794_``, ``sg13g2_o21ai_1`` from ``B1``, whose
   Liberty arcs depend on the other inputs) is 34 ps slower in the layout
   tool's timer than in sign-off's, and the other stages agree within 2 ps,
   so the views err on the safe side.
@@ -354,7 +358,7 @@ the Liberty arcs only clock to ``bin_valid`` was compared.
 Status
 ------
 
-Release 1.2 is signed off at both grades (run r17). Release 1.1's base is
-signed off (runs r14 and r15), and its 125 MHz grade stays open on one
-check that its tool can't run on an unchanged layout (runs r05 to r10, r13
-to r16).
+Release 1.3 is signed off at both grades (run r20). Release 1.2 is signed
+off at both grades (runs r17 and r18). Release 1.1's base is signed off
+(runs r14 and r15), and its 125 MHz grade stays open on one check that its
+tool can't run on an unchanged layout (runs r05 to r10, r13 to r16).

@@ -8,7 +8,103 @@ run it comes from, and the run records are in ``runs/``.
 Release 1.3
 -----------
 
-.. release 1.3 figures follow its sign-off
+Release 1.3 is release 1.2's routed database with a functional ECO in the
+line reader, so that a cam reset no longer loses a core register or table
+packet that was sent whole.
+
+The faults
+~~~~~~~~~~
+
+Release 1.3 fixes findings R25 and R28 (see ``doc/design_review.rst``). In
+releases 1.0 to 1.2 the reader took a packet's half only when it started
+to read it, up to about 1,100 core cycles after the packet was offered. A
+cam reset in that time lost the packet without a dropped-packet report, and
+the next lines ran on the old register value or on a mixed DISP table. Once
+a taken packet outlives a cam reset, the reader's order by the writer's
+sequence numbers breaks, because the reset restarts them. The integration
+notes give the erratum for releases 1.0 to 1.2. R26 (leaving test mode) is
+answered in the interface, and R27 (a synthesis warning at the BG SRAM) was
+shown not to arise in use (run r19).
+
+The fix
+~~~~~~~
+
+The reader takes a packet half as soon as it is offered and reads it later
+in order, and picks its candidates by arrival. The RTL change is
+``eco/line_reader.patch``, applied after release 1.2's patches to a copy,
+so that releases 1.1 and 1.2 still rebuild from their own sources. The new
+directed test ``tests/units/reader/packet_reset_tb.sv`` fails on release
+1.2's RTL with 37 errors in each mode and passes on the patched RTL (run
+r19). The release-edge test needed ``eco/release_edge.patch`` to keep the
+start rule across a cam reset, which the interface now states.
+
+The cones that change were found by ``scripts/eco_cones.py`` and added by
+``flow/eco2.tcl`` to release 1.2's routed database, as the specification
+describes. Against release 1.2's database (``eco_changes.rpt``, r20):
+
+==========================  =====================================================
+figure                      release 1.3's ECO
+==========================  =====================================================
+registers with new logic    70 of the reader's, and 4 new scan flops
+cells added                 266 (239 gates, 4 flops, 1 clone, 22 repair cells)
+cells removed               261 gates of the old cones
+cells resized or moved      0
+area added                  62 um2 (``eco2_figures.rpt``)
+nets rerouted               380 (``eco_changes.rpt``), 917 with release 1.2's
+                            fix against release 1.1's base (sign-off's ``frozen``)
+layers touched              Metal1 to Metal5, Via1 to Via4
+scan chains                 the four new flops in chain 9, 871 to 875 flops
+==========================  =====================================================
+
+The LEF abstract is release 1.1's byte for byte, as are the SDC files of
+each grade. Only chain 9 of the scan chain description changed.
+
+Verdicts
+~~~~~~~~
+
+=======  ==============================  ==================
+grade    configuration                   sign-off (r20)
+=======  ==============================  ==================
+120 MHz  ``signoff/ascan_eco2.toml``     SIGNOFF PASS
+125 MHz  ``signoff/ascan125_eco2.toml``  SIGNOFF PASS
+=======  ==============================  ==================
+
+Each run had 30 checks over both modes and three corners. Both
+configurations' ``[frozen]`` tables start at release 1.1's routed base and
+keep ports, logic, clock tree, pins, pin order and outline, with the
+registers of both fixes and the four new flops listed. Placement and base
+layers are left out, because the fix removes gates and uses the sites of
+fill. Sign-off's ``equiv`` compares with release 1.2's synthesis carrying
+the new cones, since it left 20 registers of an FFT multiplier undecided
+against a fresh synthesis (run r20), and that reference is proved equal to
+the patched RTL. Sign-off's ``rtl`` compares with the patched RTL itself.
+
+========================  ==================  ==================
+figure                    release 1.2 (r17)   release 1.3 (r20)
+========================  ==================  ==================
+setup, 8.333 ns           +0.594 ns           +0.588 ns
+setup, 8.0 ns             +0.261 ns           +0.255 ns
+hold                      +0.064 ns           +0.064 ns
+cells                     53,595              53,600
+cell area                 974,021 um2         974,082 um2
+power, 120 / 125 MHz      81.7 / 85.1 mW      81.8 / 85.2 mW
+``core_clk`` insertion    1.64 ns, 0.24 skew  1.65 ns, 0.26 skew
+========================  ==================  ==================
+
+Open items
+~~~~~~~~~~
+
+* Sign-off's mutant draw put no mutant into the reader's new logic. Of 21
+  faults planted there by hand, 15 were caught and 6 showed no change at
+  the ports, five of them proved equal (run r20).
+* The cut window was swept at one phase between the two clocks, and the
+  directed test can't see from the ports that a packet was still waiting
+  at a reset.
+* Sign-off's ``equiv`` does not compare with a fresh synthesis of the
+  patched RTL (see above).
+* The hand-off views read back 35 ps of setup and 12 ps of hold below
+  sign-off.
+* The items of release 1.2 below stand.
 
 Release 1.2
 -----------

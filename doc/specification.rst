@@ -569,5 +569,10 @@ computes the netlist change:
    logic alone and routes the changed nets.
 
 The equivalence checks then prove the result against the synthesized
-patched RTL and against the patched RTL itself. The sign-off configurations
-are ``signoff/ascan_eco2.toml`` and ``signoff/ascan125_eco2.toml``.
+patched RTL and against the patched RTL itself. For the first, the
+reference is release 1.2's synthesized netlist with the same cones applied
+(``make eco2-reference``), which is proved equal to the patched RTL. A
+fresh synthesis builds the FFT's multipliers in another form than the
+routed base, and sign-off's check could not decide 20 of their registers
+against it (run r20). The sign-off configurations are
+``signoff/ascan_eco2.toml`` and ``signoff/ascan125_eco2.toml``.

@@ -58,6 +58,9 @@ r18    afe2685   6          sign-off      +0.594    0.000    +0.064     0       
 r18    afe2685   6          sign-off 8.0  +0.261    0.000    +0.064     0         0      53,595    974,021
 r15    c71f949   6          sign-off      +0.594    0.000    +0.080     0         0      53,595    974,021
 r15    c71f949   6          sign-off 8.0  +0.261    0.000    +0.080     0         0      53,595    974,021
+r19    102b9a2   6          func. ECO     +0.621    0.000    +0.064     0         0      53,600    974,082
+r20    f393a1b+  6          sign-off      +0.588    0.000    +0.064     0         0      53,600    974,082
+r20    f393a1b+  6          sign-off 8.0  +0.255    0.000    +0.064     0         0      53,600    974,082
 r15    c71f949   6          release       +0.594    0.000    +0.080     0         0      53,595    974,021
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
@@ -121,3 +124,11 @@ Records:
 * ``r18_release_1_2.rst``: release 1.2, ``make signoff`` from a clean clone
   of commit afe2685 with both verdicts, the release runs of both grades and
   the hand-off views' sums.
+* ``r19_packet_reset.rst``: a packet lost to a cam reset (R25) and the
+  reader's order after one (R28) shown failing on release 1.2's RTL, the
+  synthesis warning at the BG SRAM (R27), how the changed cones were found,
+  and the runs of the functional ECO on release 1.2's routed database.
+* ``r20_release_1_3_signoff.rst``: release 1.3's two grades signed off
+  whole side by side with their figures recorded, after a first pair that
+  failed on slew, the frozen exceptions, equivalence against a fresh
+  synthesis and a coverage build, and faults planted in the new logic.

@@ -47,6 +47,22 @@ ascan125_eco1,setup_slack_ns,0.261379
 ascan125_eco1,synth_cells,43047
 ascan125_eco1,timed_endpoints,37882
 ascan125_eco1,wire_length_um,2.60993e+06
+ascan125_eco2,bench_latency_cycles,2112
+ascan125_eco2,bench_line_cycles,1088
+ascan125_eco2,cell_area_um2,974082
+ascan125_eco2,core_area_um2,3.53658e+06
+ascan125_eco2,die_area_um2,3.65402e+06
+ascan125_eco2,excepted_endpoints,290
+ascan125_eco2,exceptions,12
+ascan125_eco2,hold_slack_ns,0.064479
+ascan125_eco2,max_delays_ns,8
+ascan125_eco2,multicycles,3
+ascan125_eco2,period_ns,8
+ascan125_eco2,power_mw,85.1608
+ascan125_eco2,setup_slack_ns,0.255155
+ascan125_eco2,synth_cells,43071
+ascan125_eco2,timed_endpoints,37906
+ascan125_eco2,wire_length_um,2.65936e+06
 ascan_eco1,bench_latency_cycles,2111
 ascan_eco1,bench_line_cycles,1088
 ascan_eco1,cell_area_um2,974021
@@ -63,3 +79,19 @@ ascan_eco1,setup_slack_ns,0.59438
 ascan_eco1,synth_cells,43047
 ascan_eco1,timed_endpoints,37882
 ascan_eco1,wire_length_um,2.60993e+06
+ascan_eco2,bench_latency_cycles,2111
+ascan_eco2,bench_line_cycles,1088
+ascan_eco2,cell_area_um2,974082
+ascan_eco2,core_area_um2,3.53658e+06
+ascan_eco2,die_area_um2,3.65402e+06
+ascan_eco2,excepted_endpoints,290
+ascan_eco2,exceptions,12
+ascan_eco2,hold_slack_ns,0.064479
+ascan_eco2,max_delays_ns,8
+ascan_eco2,multicycles,3
+ascan_eco2,period_ns,8.333
+ascan_eco2,power_mw,81.7698
+ascan_eco2,setup_slack_ns,0.588155
+ascan_eco2,synth_cells,43071
+ascan_eco2,timed_endpoints,37906
+ascan_eco2,wire_length_um,2.65936e+06
