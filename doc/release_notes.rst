@@ -62,12 +62,22 @@ each grade. Only chain 9 of the scan chain description changed.
 Verdicts
 ~~~~~~~~
 
-=======  ==============================  ==================
-grade    configuration                   sign-off (r20)
-=======  ==============================  ==================
-120 MHz  ``signoff/ascan_eco2.toml``     SIGNOFF PASS
-125 MHz  ``signoff/ascan125_eco2.toml``  SIGNOFF PASS
-=======  ==============================  ==================
+Release 1.3 is commit c6b8c8c (tag ``release-1.3``).
+
+=======  ==============================  ==================  ==================
+grade    configuration                   sign-off (r20,      ``--release``
+                                         r21)                (r21)
+=======  ==============================  ==================  ==================
+120 MHz  ``signoff/ascan_eco2.toml``     SIGNOFF PASS        SIGNOFF PASS
+125 MHz  ``signoff/ascan125_eco2.toml``  SIGNOFF PASS        SIGNOFF PASS
+=======  ==============================  ==================  ==================
+
+From a clean clone of c6b8c8c, ``make signoff`` exited 0 after 38 min (run
+r21). It rebuilt releases 1.1 and 1.2 and r20's layout of release 1.3 byte
+for byte (``final.def`` cb33f01b, GDS b72bdb9d for both grades), found all
+18 recorded figures of each grade equal, and wrote both grades' hand-off
+views with r20's sums but for the SPEF date lines. CI on a fresh clone
+passed in 10 min 7 s.
 
 Each run had 30 checks over both modes and three corners. Both
 configurations' ``[frozen]`` tables start at release 1.1's routed base and

@@ -61,6 +61,8 @@ r15    c71f949   6          sign-off 8.0  +0.261    0.000    +0.080     0       
 r19    102b9a2   6          func. ECO     +0.621    0.000    +0.064     0         0      53,600    974,082
 r20    f393a1b+  6          sign-off      +0.588    0.000    +0.064     0         0      53,600    974,082
 r20    f393a1b+  6          sign-off 8.0  +0.255    0.000    +0.064     0         0      53,600    974,082
+r21    c6b8c8c   6          sign-off      +0.588    0.000    +0.064     0         0      53,600    974,082
+r21    c6b8c8c   6          sign-off 8.0  +0.255    0.000    +0.064     0         0      53,600    974,082
 r15    c71f949   6          release       +0.594    0.000    +0.080     0         0      53,595    974,021
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
@@ -132,3 +134,6 @@ Records:
   whole side by side with their figures recorded, after a first pair that
   failed on slew, the frozen exceptions, equivalence against a fresh
   synthesis and a coverage build, and faults planted in the new logic.
+* ``r21_release_1_3.rst``: release 1.3, ``make signoff`` from a clean clone
+  of commit c6b8c8c with both verdicts, the release runs of both grades and
+  the hand-off views' sums.

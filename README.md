@@ -25,7 +25,9 @@ Release 1.3 is release 1.2's routed database with a functional ECO in the
 line reader, so that a cam reset no longer loses a configuration packet
 that was sent whole. It is **signed off at both grades**: SIGNOFF PASS at
 8.333 ns and at 8.0 ns, 30 checks each over both modes and three corners
-(run r20). The block is one flat level, so its timing is its flat timing.
+(run r20), and `make signoff` from a clean clone of the release commit
+repeated both verdicts and passed `--release` at both grades (run r21).
+The block is one flat level, so its timing is its flat timing.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -57,7 +59,7 @@ placed cell and add 62 um2 of cells after routing.
 
 | release | commit | tag | 120 MHz | 125 MHz | runs |
 |---|---|---|---|---|---|
-| 1.3 | this commit | `release-1.3` | SIGNOFF PASS | SIGNOFF PASS | r19, r20 |
+| 1.3 | c6b8c8c | `release-1.3` | SIGNOFF PASS, PASS with `--release` | SIGNOFF PASS, PASS with `--release` | r20, r21 |
 | 1.2 | afe2685 | `release-1.2` | SIGNOFF PASS, PASS with `--release` | SIGNOFF PASS, PASS with `--release` | r17, r18 |
 | 1.1 | c71f949 | `release-1.1` | SIGNOFF PASS, PASS with `--release` | SIGNOFF OPEN (`frozen` tool row), FAIL with `--release` | r14, r15 |
 | 1.0 | 09c8595 | `release-1.0` | SIGNOFF PASS, PASS with `--release` | SIGNOFF OPEN (`frozen` tool row), no release run | r10 |
@@ -99,7 +101,8 @@ equivalence reference equal to the patched RTL. It runs the project's own
 checks (floorplan, clock insertion and skew over every sink, scan shift,
 four-state) on each layout, and writes the power by part and the hand-off
 views to `build/ascan_eco2/handoff/` and `build/ascan125_eco2/handoff/`
-(listed in [doc/integration.rst](doc/integration.rst)). `make signoff-1.2`
+(listed in [doc/integration.rst](doc/integration.rst)). It took 38 min in
+run r21. `make signoff-1.2`
 and `make signoff-1.1` run the earlier releases' sequences. The single
 steps are listed in [flow/README.rst](flow/README.rst). `THREADS` (8) sets
 the thread count; runs repeat exactly at a fixed count, and a layout stage
