@@ -359,7 +359,6 @@ Status
 ------
 
 Release 1.3 (commit c6b8c8c) is signed off at both grades (runs r20 and
-r21). Release 1.2 is signed
-off at both grades (runs r17 and r18). Release 1.1's base is signed off
-(runs r14 and r15), and its 125 MHz grade stays open on one check that its
-tool can't run on an unchanged layout (runs r05 to r10, r13 to r16).
+r21), as is release 1.2 (runs r17 and r18). Release 1.1's base is signed
+off (runs r14 and r15), and its 125 MHz grade stays open on one check that
+its tool can't run on an unchanged layout (runs r05 to r10, r13 to r16).
