@@ -66,3 +66,14 @@ described position. The power split gave 81.770 and 85.161 mW.
 
 Every hand-off file of both grades has r20's SHA-256, except the SPEF
 files, which differ from r20's in the extractor's ``*DATE`` line alone.
+
+Release 1.1's tool row
+----------------------
+
+Release 1.1's 125 MHz configuration keeps its ``frozen`` row in
+``signoff/pending``. Tried again in this run with ``signoff run
+signoff/ascan125.toml --only frozen`` (signoff 1.6d) on release 1.1's
+rebuilt 125 MHz layout (``final.def`` 719de69a), the check stopped as
+before with "frozen.start is the final layout itself", and the row stays
+open. Releases 1.2 and 1.3 don't need it, because their ``[frozen]`` start
+differs from their final layout.
