@@ -98,3 +98,28 @@ test-eco2: eco2-sources $(SIM_DIR)/eco2_packet_func.verdict $(SIM_DIR)/eco2_pack
   $(SIM_DIR)/eco2_bg_power_up_func.verdict $(SIM_DIR)/eco2_bg_power_up_test.verdict $(SIM_DIR)/eco2_edge_func.verdict $(SIM_DIR)/eco2_edge_test.verdict \
   $(foreach run,$(ECO2_BENCH_RUNS),$(SIM_DIR)/eco2_bench_$(call bench_name,$(run)).verdict)
 test-eco2-rtl12: eco1-sources eco2-sources $(SIM_DIR)/rtl12_packet_func.verdict $(SIM_DIR)/rtl12_packet_test.verdict
+
+# Release 1.3: the packet-reset test on routed netlists, with the kit's cell
+# models as the four-state check has them. It must pass on both grades'
+# netlists of release 1.3 and fail on release 1.2's.
+define netlist_packet_target
+$(SIM_DIR)/$(1).verdict: FORCE
+	@mkdir -p $(SIM_DIR)/$(1)
+	@python3 scripts/four_state.py prepare --netlist $(2) --out $(SIM_DIR)/$(1) > /dev/null
+	@head -n -1 $(SIM_DIR)/$(1)/files.f > $(SIM_DIR)/$(1)/packet_reset.f
+	@echo tests/units/reader/packet_reset_tb.sv >> $(SIM_DIR)/$(1)/packet_reset.f
+	@echo "simulating $(1) on $(2)"
+	@$(SIM_COMMAND) -nospecify -f $(SIM_DIR)/$(1)/packet_reset.f --top packet_reset_tb $(3) +period_ns=8.333 \
+	  > $(SIM_DIR)/$(1).log 2>&1 || $(if $(4),true,{ tail -20 $(SIM_DIR)/$(1).log; echo "FAIL $(1): simulator exit"; exit 1; })
+	@python3 scripts/sim_verdict.py $(1) $(SIM_DIR)/$(1).log $(4) | tee $$@
+endef
+
+$(eval $(call netlist_packet_target,eco2_netlist_func,build/ascan_eco2/layout/final.v,+mode=func,))
+$(eval $(call netlist_packet_target,eco2_netlist_test,build/ascan_eco2/layout/final.v,+mode=test,))
+$(eval $(call netlist_packet_target,eco2_125_netlist_func,build/ascan125_eco2/layout/final.v,+mode=func,))
+$(eval $(call netlist_packet_target,eco2_125_netlist_test,build/ascan125_eco2/layout/final.v,+mode=test,))
+$(eval $(call netlist_packet_target,rtl12_netlist_func,build/ascan_eco1/layout/final.v,+mode=func,expect-fail))
+
+.PHONY: test-eco2-netlist
+test-eco2-netlist: $(SIM_DIR)/eco2_netlist_func.verdict $(SIM_DIR)/eco2_netlist_test.verdict \
+  $(SIM_DIR)/eco2_125_netlist_func.verdict $(SIM_DIR)/eco2_125_netlist_test.verdict $(SIM_DIR)/rtl12_netlist_func.verdict
