@@ -648,6 +648,7 @@ signoff: own-checks eco1-sources eco1-synth eco1 eco2-sources eco2-synth eco2 ec
 	signoff run signoff/ascan_eco2.toml --only parasitics --out $(ECO2_BUILD)/signoff_parasitics
 	$(MAKE) eco2-125
 	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO2_125_LAYOUT_DIR)/final.def
+	$(MAKE) test-eco2-netlist
 	mkdir -p $(ECO2_BUILD)/logs $(ECO2_125_BUILD)/logs build/eco2/logs
 	$(MAKE) equivalence-eco2-reference > build/eco2/logs/equivalence_reference_make.log 2>&1 & \
 	  reference=$$!; \

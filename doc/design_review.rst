@@ -301,8 +301,9 @@ the plan of R25's fix against the rest of the design.
        and a frame rise on R + 1, a level high at R, a rise on R + 2, and a
        core reset alone, in both modes) and the patched ``reset_release``
        run. Both fail on release 1.1's RTL and pass on the patched RTL
-       (run r16), and sign-off runs both on the fixed grades' netlists
-       (run r17).
+       (run r16). Sign-off runs the patched ``reset_release`` run on the
+       fixed grades' netlists (run r17), and the directed test on the RTL
+       only.
    * - R25
      - A cam reset loses a core register or table packet that was written
        whole and offered but not yet taken. Line L0 streams from half 0, a
@@ -323,8 +324,10 @@ the plan of R25's fix against the rest of the design.
        a packet is taken or being read, and a sweep of the cam reset over
        every cycle from the packet's last word past the end of its read, in
        both modes. It fails on release 1.2's RTL with 37 errors in each
-       mode and passes on the patched RTL (run r19) and on both fixed
-       grades' netlists in sign-off (run r20).
+       mode and passes on the patched RTL (run r19). ``make
+       test-eco2-netlist`` runs it on both fixed grades' routed netlists
+       with the kit's cell models, where it passes, and on release 1.2's,
+       where it fails with the same 37 errors (run r21).
    * - R26
      - Leaving test mode was not specified. If ``test_mode`` falls within
        three edges of a reset released in test mode, the synchronizer still

@@ -35,7 +35,8 @@ in order, and picks its candidates by arrival. The RTL change is
 so that releases 1.1 and 1.2 still rebuild from their own sources. The new
 directed test ``tests/units/reader/packet_reset_tb.sv`` fails on release
 1.2's RTL with 37 errors in each mode and passes on the patched RTL (run
-r19). The release-edge test needed ``eco/release_edge.patch`` to keep the
+r19), and on both grades' routed netlists (``make test-eco2-netlist``, run
+r21), where release 1.2's routed netlist fails it. The release-edge test needed ``eco/release_edge.patch`` to keep the
 start rule across a cam reset, which the interface now states.
 
 The cones that change were found by ``scripts/eco_cones.py`` and added by
@@ -141,8 +142,8 @@ rebuilds from the frozen RTL and scripts. Release 1.2 keeps release 1.1's
 RTL as it is. The RTL change and the bench's new cases are patches in
 ``eco/``, applied to a copy, and the new directed test is
 ``tests/units/reset/release_edge_tb.sv``. Both fail on release 1.1's RTL
-and pass on the patched RTL (run r16), and sign-off runs both on the fixed
-netlists.
+and pass on the patched RTL (run r16). Sign-off runs the patched bench on
+the fixed netlists, and the directed test on the RTL only.
 
 ``flow/eco1.tcl`` moves the ``RESET_B`` pins of the two input registers to
 a tie-high net and each data inverter from the flop's D pin to its output,

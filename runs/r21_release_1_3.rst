@@ -77,3 +77,25 @@ rebuilt 125 MHz layout (``final.def`` 719de69a), the check stopped as
 before with "frozen.start is the final layout itself", and the row stays
 open. Releases 1.2 and 1.3 don't need it, because their ``[frozen]`` start
 differs from their final layout.
+
+The directed test on the routed netlists
+----------------------------------------
+
+Sign-off's gate-level check runs the twelve top-level runs on the
+netlists, but not the extra benches. After the release run, ``make
+test-eco2-netlist`` ran the packet-reset test on the routed netlists of
+both grades (``final.v`` adc3a802, the same file for both), with the kit's
+cell models and no timing, in both modes, and on release 1.2's routed
+netlist in functional mode. It passed on release 1.3's netlists and failed
+on release 1.2's with the errors of the RTL:
+
+.. code-block:: text
+
+   PASS eco2_netlist_func
+   PASS eco2_netlist_test
+   PASS eco2_125_netlist_func
+   PASS eco2_125_netlist_test
+   PASS rtl12_netlist_func: failed as expected with 37 errors, first: [207837.460 ns] ERROR packet waiting behind a line, cam reset 100 cycles after its last word: the packet was lost: the next frame ran on ZERO_BINS 8
+
+The target is part of ``make signoff`` from the next commit on; the release
+commit's ``make signoff`` did not run it.
