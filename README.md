@@ -64,7 +64,9 @@ placed cell and add 62 um2 of cells after routing.
 | 1.1 | c71f949 | `release-1.1` | SIGNOFF PASS, PASS with `--release` | SIGNOFF OPEN (`frozen` tool row), FAIL with `--release` | r14, r15 |
 | 1.0 | 09c8595 | `release-1.0` | SIGNOFF PASS, PASS with `--release` | SIGNOFF OPEN (`frozen` tool row), no release run | r10 |
 
-Each release builds from its own commit. The history of each release, its
+Each release builds from its own commit. The commits after c6b8c8c change
+documents and add the routed-netlist run of release 1.3's directed test to
+`make signoff` (run r21). The history of each release, its
 before-and-after figures and its open items are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
