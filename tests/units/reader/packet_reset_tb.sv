@@ -1,5 +1,9 @@
 // Packets and resets at the line reader
 
+// Set the precision here, because a netlist run reads the cell models first and their 10 ps
+// precision would carry over, moving the clock edges off the times that the cases compute.
+`timescale 1ns/1ps
+
 module packet_reset_tb;
 
   localparam int PAIRS         = 512;
@@ -63,17 +67,54 @@ module packet_reset_tb;
   localparam int WAIT_DELAY = 100;
   localparam int READ_DELAY = 27;
 
-  // Offsets are counted from the last word reaching the pins to the assertion, which falls 0.135 of
-  // a cycle later. The writer raises full on the seventh edge after the one that samples the last
-  // word, 7.5 cycles after the pins, and the reader has taken the half within three core cycles
-  // more (1.5 cam cycles): its two synchronizer stages and its take register. In test mode the reset
-  // acts at its assertion, so offsets up to 7 must lose the packet and offsets from 9 must keep it.
-  // In functional mode it acts on the third edge that samples it low, 2.5 cycles after the offset,
-  // so offsets up to 5 must lose the packet and offsets from 7 must keep it.
-  localparam int LOSE_LAST_TEST = 7;
-  localparam int KEEP_FIRST_TEST = 9;
-  localparam int LOSE_LAST_FUNC = 5;
-  localparam int KEEP_FIRST_FUNC = 7;
+  // Cut window. Edge 0 is the cam_clk edge that samples a packet's last word, and edge n the first
+  // one that samples cam_rst_n low. The writer raises full on edge 7, and the reader takes the half
+  // on the third core edge counted from the first one that samples full high. In functional mode
+  // the reset clears full on edge n + 2, so the packet is lost up to n = 5 at any phase. In test mode
+  // it clears full at once, so n = 8 keeps the packet only if a core edge came between edge 7 and
+  // the fall. Release 1.3's own figures count whole cam cycles from the last word on the pins.
+  localparam int FULL_EDGE     = 7;
+  localparam int TAKE_EDGE     = 3;
+  localparam int CUT_LOST_FUNC = 5;
+  localparam int CUT_LOST_TEST = 7;
+  localparam int CUT_BAND_TEST = 8;
+
+  // Fall of cam_rst_n in the long sweep, as a fraction of a cam cycle after edge n - 1, and the
+  // phases and edges of the short sweeps
+  localparam real SWEEP_PHASE      = 0.635;
+  localparam int  PHASE_PERCENT [5] = '{5, 25, 50, 75, 95};
+  localparam int  PHASE_FIRST_EDGE = 3;
+  localparam int  PHASE_LAST_EDGE  = 11;
+
+  // Edges closer than the margin are taken as a race. A packet for the take cases is held back
+  // until edge 7 lies at least ALIGN_PS from every core edge, so that its take edge is known.
+  localparam longint EDGE_MARGIN_PS = 100;
+  localparam longint ALIGN_PS       = 800;
+
+  // R29: cam reset and core release for a packet offered while the core is held, in cam cycles
+  // after edge 0. The sweep moves the fall in thirds of a cam cycle across the last core edge that
+  // can still see full.
+  localparam int HELD_FALL_EDGE   = 20;
+  localparam int HELD_RISE_CYCLES = 40;
+  localparam int EARLY_RISE_CYCLES = 10;
+  localparam int EARLY_FALL_EDGE  = 40;
+  localparam int HELD_SWEEP_RISE  = 30;
+  localparam int HELD_SWEEP_STEPS = 6;
+  localparam real RISE_PHASE      = 0.21;
+
+  // R31: core resets that reach the reader's logic from two core cycles before the take to five
+  // after it. core_rst_n falls 0.87 of a core cycle after an edge.
+  localparam int  TAKE_FIRST  = -2;
+  localparam int  TAKE_LAST   = 5;
+  localparam int  TAKE_BAND   = 2;
+  localparam real FALL_PHASE  = 0.87;
+  localparam int  TAKE_IDLE   = 24;
+
+  // outcomes of a packet at a reset
+  localparam int OUTCOME_NONE   = -1;
+  localparam int OUTCOME_LOST   = 0;
+  localparam int OUTCOME_KEPT   = 1;
+  localparam int OUTCOME_EITHER = 2;
 
   // Reads packed together behind a stall. Holding the port after PACK_BINS bins of the first line
   // stops the second line's read until the third line is offered, so the third line's read follows
@@ -133,9 +174,129 @@ module packet_reset_tb;
   bit     finished = 1'b0;
   string  case_name = "setup";
 
+  // r131 judges by the edges above, r13 by release 1.3's statements
+  string  rules = "r131";
+  bit     release13_rules = 1'b0;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= ERRORS_SHOWN) $display("[%0.3f ns] ERROR %s: %s", $realtime, case_name, message);
+  endfunction
+
+  // clock edges in ps, as the clock blocks place them
+  localparam longint CAM_OFFSET_PS = longint'(CAM_OFFSET_NS * 1000.0);
+  localparam longint CAM_HALF_PS   = longint'(CAM_HALF_NS * 1000.0);
+  localparam longint CAM_PERIOD_PS = 2 * CAM_HALF_PS;
+
+  // Take the time into a real first, because Verilator rounds $realtime to whole ns inside a cast.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  function automatic longint core_period_ps();
+    return longint'(period_ns * 1000.0);
+  endfunction
+
+  function automatic longint cam_rise(longint index);
+    return CAM_OFFSET_PS + (2 * index - 1) * CAM_HALF_PS;
+  endfunction
+
+  function automatic longint cam_index_after(longint time_ps);
+    return (time_ps - CAM_OFFSET_PS + CAM_HALF_PS) / CAM_PERIOD_PS + 1;
+  endfunction
+
+  function automatic longint cam_fall_after(longint time_ps);
+    if (time_ps < CAM_OFFSET_PS + CAM_PERIOD_PS) return CAM_OFFSET_PS + CAM_PERIOD_PS;
+    return CAM_OFFSET_PS + ((time_ps - CAM_OFFSET_PS) / CAM_PERIOD_PS + 1) * CAM_PERIOD_PS;
+  endfunction
+
+  function automatic longint core_rise(longint index);
+    return ((2 * index - 1) * core_period_ps() + 1) / 2;
+  endfunction
+
+  function automatic longint core_index_after(longint time_ps);
+    longint index;
+    index = time_ps / core_period_ps();
+    if (index < 1) index = 1;
+    while (index > 1 && core_rise(index - 1) > time_ps) index--;
+    while (core_rise(index) <= time_ps) index++;
+    return index;
+  endfunction
+
+  // distance from a time to the nearest core edge
+  function automatic longint core_gap(longint time_ps);
+    longint next;
+    longint earlier;
+    next = core_index_after(time_ps);
+    earlier = next > 1 ? time_ps - core_rise(next - 1) : core_period_ps();
+    return core_rise(next) - time_ps < earlier ? core_rise(next) - time_ps : earlier;
+  endfunction
+
+  function automatic string outcome_name(int outcome);
+    if (outcome == OUTCOME_LOST) return "lost";
+    if (outcome == OUTCOME_KEPT) return "kept";
+    if (outcome == OUTCOME_EITHER) return "lost or kept";
+    return "unknown";
+  endfunction
+
+  // Judge a packet's outcome against the rules in force. A point with no outcome fails.
+  function automatic void judge_outcome(string point, int expected, int observed);
+    $display("[%0.3f ns] %s: packet %s, %s rules give %s", $realtime, point, outcome_name(observed), rules,
+             outcome_name(expected));
+    if (observed != OUTCOME_LOST && observed != OUTCOME_KEPT)
+      fail($sformatf("%s: the line showed neither outcome", point));
+    else if (expected != OUTCOME_EITHER && observed != expected)
+      fail($sformatf("%s: packet %s, the %s rules give %s", point, outcome_name(observed), rules,
+                     outcome_name(expected)));
+  endfunction
+
+  // whole cam cycles from the last word on the pins, half a cycle before edge 0, to the fall
+  function automatic longint pins_cycles(longint first_edge, longint fall_ps);
+    return (fall_ps - (cam_rise(first_edge) - CAM_HALF_PS)) / CAM_PERIOD_PS;
+  endfunction
+
+  // outcome of a packet whose edge 0 is first_edge at a cam reset falling at fall_ps
+  function automatic int cut_expect(longint first_edge, longint fall_ps);
+    longint edge_number;
+    longint full_ps;
+    edge_number = cam_index_after(fall_ps) - first_edge;
+    if (release13_rules) begin
+      if (pins_cycles(first_edge, fall_ps) <= (test_mode ? CUT_LOST_TEST : CUT_LOST_FUNC)) return OUTCOME_LOST;
+      return OUTCOME_KEPT;
+    end
+    if (!test_mode) return edge_number <= CUT_LOST_FUNC ? OUTCOME_LOST : OUTCOME_KEPT;
+    if (edge_number <= CUT_LOST_TEST) return OUTCOME_LOST;
+    if (edge_number > CUT_BAND_TEST) return OUTCOME_KEPT;
+
+    // edge 8 in test mode: was full sampled by a core edge before the fall
+    full_ps = cam_rise(first_edge + FULL_EDGE);
+    if (core_rise(core_index_after(full_ps + EDGE_MARGIN_PS)) < fall_ps - EDGE_MARGIN_PS) return OUTCOME_KEPT;
+    if (core_rise(core_index_after(full_ps - EDGE_MARGIN_PS)) > fall_ps + EDGE_MARGIN_PS) return OUTCOME_LOST;
+    return OUTCOME_EITHER;
+  endfunction
+
+  // Outcome of a packet offered while the core is held, at a cam reset falling at fall_ps and a
+  // core release at rise_ps. The packet is kept if the first core edge out of reset sees full.
+  function automatic int held_expect(longint fall_ps, longint rise_ps);
+    longint sample_ps;
+    longint clear_ps;
+    if (release13_rules) return OUTCOME_KEPT;
+    sample_ps = core_rise(core_index_after(rise_ps) + (test_mode ? 0 : SYNC_STAGES));
+    clear_ps = test_mode ? fall_ps : cam_rise(cam_index_after(fall_ps) + SYNC_STAGES - 1);
+    if (sample_ps < clear_ps - EDGE_MARGIN_PS) return OUTCOME_KEPT;
+    if (sample_ps > clear_ps + EDGE_MARGIN_PS) return OUTCOME_LOST;
+    return OUTCOME_EITHER;
+  endfunction
+
+  // outcome of a taken packet at a core reset that reaches the reader's logic at reach_ps
+  function automatic int take_expect(longint take_ps, longint reach_ps);
+    longint cycles;
+    if (reach_ps < take_ps) return OUTCOME_KEPT;
+    if (release13_rules) return OUTCOME_LOST;
+    cycles = (reach_ps - take_ps + core_period_ps() - 1) / core_period_ps();
+    return cycles <= TAKE_BAND ? OUTCOME_EITHER : OUTCOME_LOST;
   endfunction
 
   function automatic logic [9:0] rev10(int value);
@@ -158,7 +319,7 @@ module packet_reset_tb;
     longint period_ps;
     edge_count = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    period_ps = longint'(period_ns * 1000.0);
     forever begin
       edge_count++;
       #((real'((edge_count * period_ps + 1) / 2) / 1000.0) - $realtime);
@@ -208,9 +369,25 @@ module packet_reset_tb;
   logic [8:0]  held_index = '0;
   logic [15:0] held_tag = '0;
 
+  // Check that the edges lie where the timing functions put them.
+  longint cam_edges = 0;
+  bit     checking_clocks = 1'b1;
+
+  always @(posedge cam_clk) begin : cam_edge_check
+    cam_edges++;
+    if (checking_clocks && now_ps() != cam_rise(cam_edges)) begin
+      fail($sformatf("cam_clk edge %0d at %0d ps, expected %0d ps", cam_edges, now_ps(), cam_rise(cam_edges)));
+      checking_clocks = 1'b0;
+    end
+  end
+
   always @(posedge core_clk) begin : monitor
     bit held_now;
     core_cycle++;
+    if (checking_clocks && now_ps() != core_rise(core_cycle)) begin
+      fail($sformatf("core_clk edge %0d at %0d ps, expected %0d ps", core_cycle, now_ps(), core_rise(core_cycle)));
+      checking_clocks = 1'b0;
+    end
     held_now = test_mode ? !core_rst_n : !core_sync[SYNC_STAGES-1];
     core_sync = {core_sync[SYNC_STAGES-2:0], core_rst_n};
     first_after = core_held && !held_now;
@@ -398,10 +575,27 @@ module packet_reset_tb;
     if (level) frame_tag = 0;
   endtask
 
-  // Start a packet and leave its last word on the pins.
+  // Start a packet and leave its last word on the pins. packet_edge is the index of its edge 0.
+  longint packet_edge = 0;
+
   task automatic send_words(logic [23:0] words [$]);
     wait_start();
     foreach (words[i]) drive(words[i], 1'b1);
+    packet_edge = cam_index_after(now_ps());
+  endtask
+
+  // the same, started once edge 7 falls clear of every core edge
+  task automatic send_aligned(logic [23:0] words [$]);
+    longint last_pins;
+    wait_start();
+    last_pins = cam_fall_after(now_ps()) + (words.size() - 1) * CAM_PERIOD_PS;
+    while (core_gap(cam_rise(cam_index_after(last_pins) + FULL_EDGE)) < ALIGN_PS) begin
+      idle(1);
+      last_pins = cam_fall_after(now_ps()) + (words.size() - 1) * CAM_PERIOD_PS;
+    end
+    since_start = 0;
+    foreach (words[i]) drive(words[i], 1'b1);
+    packet_edge = cam_index_after(now_ps());
   endtask
 
   task automatic send_packet(logic [23:0] words [$]);
@@ -522,6 +716,22 @@ module packet_reset_tb;
   task automatic cam_reset(int cycles);
     for (int cycle = 0; cycle < cycles; cycle++) drive('0, 1'b0);
     #(CAM_HALF_NS * 0.27);
+    cam_reset_hold();
+  endtask
+
+  // the same with the fall at a given time, pins idle until then
+  task automatic cam_reset_at(longint fall_ps);
+    while (cam_fall_after(now_ps()) <= fall_ps) drive('0, 1'b0);
+    wait_until(fall_ps);
+    cam_reset_hold();
+  endtask
+
+  task automatic wait_until(longint time_ps);
+    if (time_ps < now_ps()) fail($sformatf("reset placed %0d ps in the past", now_ps() - time_ps));
+    else #(real'(time_ps - now_ps()) / 1000.0);
+  endtask
+
+  task automatic cam_reset_hold();
     cam_rst_n = 1'b0;
     if (!quiet) $display("[%0.3f ns] cam reset", $realtime);
     drive('0, 1'b0);
@@ -899,12 +1109,16 @@ module packet_reset_tb;
     zero_now = second_value;
   endtask
 
-  // Sweep the cam reset across a packet that waits behind a line. Each point's frame carries the
-  // line that the packet waits behind and shows what the point before it left in ZERO_BINS.
-  int sweep_kept [SWEEP_END + 1];
+  // Sweep the cam reset across packets that wait behind a line. Each point's frame carries the line
+  // that the packet waits behind and shows what the point before it left in ZERO_BINS. The fall is
+  // placed at the given fraction of a cam cycle after edge n - 1, so edge n samples it first.
+  int sweep_kept    [SWEEP_END + 1];
+  int sweep_expect  [SWEEP_END + 1];
+  int sweep_counted [SWEEP_END + 1];
 
-  task automatic case_cut_sweep();
+  task automatic cut_sweep(int first, int last, int step, real phase);
     words_t words;
+    longint fall_ps;
     int previous_line;
     int judged_point;
     int previous_value;
@@ -914,19 +1128,19 @@ module packet_reset_tb;
     int last_lost;
     int first_kept;
     int unsure;
-    int keep_bound;
-    int lose_bound;
-    begin_case("cam reset swept from a packet's last word to the end of its read");
     set_zero_bins(SWEEP_VALUE[0]);
     cam_reset(start_cycles);
-    for (int point = 0; point <= SWEEP_END; point++) sweep_kept[point] = -1;
+    for (int point = first; point <= last; point++) begin
+      sweep_kept[point] = OUTCOME_NONE;
+      sweep_expect[point] = OUTCOME_NONE;
+    end
     previous_line = -1;
     judged_point = -1;
     previous_value = NO_VALUE;
     previous_point = -1;
     old_value = zero_now;
     quiet = 1'b1;
-    for (int point = 0; point <= SWEEP_END + sweep_step; point += sweep_step) begin
+    for (int point = first; point <= last + step; point += step) begin
       set_frame(1'b1);
       idle(8);
       send_line(NO_IMPULSE, ALL_ZERO);
@@ -935,14 +1149,14 @@ module packet_reset_tb;
       if (previous_line >= 0) begin
         wait_line(previous_line);
         if (shown(previous_line) != NO_VALUE) old_value = shown(previous_line);
-        if (judged_point >= 0) judge_point(judged_point, previous_line);
+        if (judged_point >= 0) judge_point(judged_point, previous_line, phase);
       end
       send_line(QUARTER_PIXEL[1], old_value, previous_value);
       idle(4);
       set_frame(1'b0);
       previous_line = last_entry;
       judged_point = previous_point;
-      if (point > SWEEP_END) break;
+      if (point > last) break;
 
       // pick a value that differs from both that the line may show
       value = SWEEP_VALUE[0];
@@ -950,45 +1164,56 @@ module packet_reset_tb;
         if (SWEEP_VALUE[choice] != old_value && SWEEP_VALUE[choice] != previous_value) value = SWEEP_VALUE[choice];
       words = register_words(ZERO_BINS, value);
       send_words(words);
-      cam_reset(point);
+      fall_ps = cam_rise(packet_edge + point - 1) + longint'(phase * real'(CAM_PERIOD_PS));
+      sweep_expect[point] = cut_expect(packet_edge, fall_ps);
+      sweep_counted[point] = int'(pins_cycles(packet_edge, fall_ps));
+      if (cam_index_after(fall_ps) - packet_edge != point)
+        fail($sformatf("cam reset for edge %0d first sampled on edge %0d", point,
+                       cam_index_after(fall_ps) - packet_edge));
+      cam_reset_at(fall_ps);
       previous_value = value;
       previous_point = point;
     end
     drain();
-    judge_point(judged_point, previous_line);
+    judge_point(judged_point, previous_line, phase);
     quiet = 1'b0;
 
-    // find the boundary and check its bounds
+    // find the boundary
     last_lost = -1;
     first_kept = -1;
     unsure = 0;
-    for (int point = 0; point <= SWEEP_END; point += sweep_step) begin
-      if (sweep_kept[point] < 0) unsure++;
-      else if (sweep_kept[point] == 0) last_lost = point;
+    for (int point = first; point <= last; point += step) begin
+      if (sweep_kept[point] == OUTCOME_NONE) unsure++;
+      else if (sweep_kept[point] == OUTCOME_LOST) last_lost = point;
       else if (first_kept < 0) first_kept = point;
     end
-    keep_bound = test_mode ? KEEP_FIRST_TEST : KEEP_FIRST_FUNC;
-    lose_bound = test_mode ? LOSE_LAST_TEST : LOSE_LAST_FUNC;
-    $display("[%0.3f ns] cut window in %s mode at %0.3f ns: packet lost up to %0d cam cycles, kept from %0d",
-             $realtime, mode, period_ns, last_lost, first_kept);
+    $display("[%0.3f ns] cut window in %s mode at %0.3f ns, fall %0.3f of a cycle after an edge: %s %0d, %s %0d",
+             $realtime, mode, period_ns, phase, "packet lost up to edge", last_lost, "kept from edge", first_kept);
     if (unsure != 0) fail($sformatf("%0d sweep points gave neither outcome", unsure));
     if (first_kept < 0) fail("the packet was never kept");
-    else if (last_lost > first_kept)
-      fail($sformatf("outcomes not monotonic: lost at %0d after kept at %0d", last_lost, first_kept));
-    if (last_lost >= keep_bound)
-      fail($sformatf("packet lost to a cam reset %0d cam cycles after its last word, it must be kept from %0d",
-                     last_lost, keep_bound));
-    if (first_kept >= 0 && first_kept <= lose_bound)
-      fail($sformatf("packet kept after a cam reset %0d cam cycles after its last word, before full rose",
-                     first_kept));
   endtask
 
-  task automatic judge_point(int point, int verdict);
+  task automatic judge_point(int point, int verdict, real phase);
     int result;
     result = verdict < lines_owed ? line_result[verdict] : -1;
-    if (result == 0 || result == 1) sweep_kept[point] = result;
-    $display("[%0.3f ns] cam reset %0d cycles after the last word: packet %s", $realtime, point,
-             result == 1 ? "kept" : result == 0 ? "lost" : "unknown");
+    if (result == 0 || result == 1) sweep_kept[point] = result == 1 ? OUTCOME_KEPT : OUTCOME_LOST;
+    judge_outcome($sformatf("cam reset on edge %0d, %0.3f of a cycle after edge %0d, %0d cycles from the pins",
+                            point, phase, point - 1, sweep_counted[point]),
+                  sweep_expect[point], sweep_kept[point]);
+  endtask
+
+  task automatic case_cut_sweep();
+    begin_case("cam reset swept from a packet's last word to the end of its read");
+    cut_sweep(0, SWEEP_END, sweep_step, SWEEP_PHASE);
+  endtask
+
+  // R30: the cut window at several phases of the fall within the cam cycle
+  task automatic case_cut_phases();
+    foreach (PHASE_PERCENT[choice]) begin
+      begin_case($sformatf("cam reset %0d%% of a cycle after an edge, edges %0d to %0d", PHASE_PERCENT[choice],
+                           PHASE_FIRST_EDGE, PHASE_LAST_EDGE));
+      cut_sweep(PHASE_FIRST_EDGE, PHASE_LAST_EDGE, 1, real'(PHASE_PERCENT[choice]) / 100.0);
+    end
   endtask
 
   // core resets with a packet taken, in the middle of a table packet, and with a packet offered
@@ -1058,6 +1283,144 @@ module packet_reset_tb;
     check_frame(1'b0);
   endtask
 
+  // R29: hold the core in reset and send a packet, which the writer offers and the reader can't take
+  task automatic held_send();
+    words_t words;
+    hold_core_reset();
+    words = register_words(ZERO_BINS, OFFERED_VALUE);
+    if (!quiet) $display("[%0.3f ns] packet ZERO_BINS %0d with the core in reset", $realtime, OFFERED_VALUE);
+    send_words(words);
+  endtask
+
+  // Lower cam_rst_n and raise core_rst_n at the given times, then show ZERO_BINS in a frame.
+  task automatic held_finish(string point, longint fall_ps, longint rise_ps);
+    int expected;
+    int verdict;
+    int outcome;
+    expected = held_expect(fall_ps, rise_ps);
+    fork
+      begin
+        wait_until(rise_ps);
+        core_rst_n = 1'b1;
+        if (!quiet) $display("[%0.3f ns] core reset released", $realtime);
+      end
+      cam_reset_at(fall_ps);
+    join
+    repeat (SYNC_STAGES + 8) @(posedge core_clk);
+
+    // the first line after the cam reset seeds the background
+    set_frame(1'b1);
+    idle(8);
+    send_line(NO_IMPULSE, ALL_ZERO);
+    send_line(QUARTER_PIXEL[1], OFFERED_VALUE, DEFAULT_ZERO);
+    verdict = last_entry;
+    idle(4);
+    set_frame(1'b0);
+    drain();
+    outcome = line_result[verdict] == 0 ? OUTCOME_KEPT : line_result[verdict] == 1 ? OUTCOME_LOST : OUTCOME_NONE;
+    judge_outcome(point, expected, outcome);
+    zero_now = outcome == OUTCOME_KEPT ? OFFERED_VALUE : DEFAULT_ZERO;
+  endtask
+
+  function automatic longint rise_after(int cycles);
+    return core_rise(core_index_after(cam_rise(packet_edge + cycles))) + longint'(RISE_PHASE * real'(core_period_ps()));
+  endfunction
+
+  task automatic case_held_packet();
+    longint fall_ps;
+    longint rise_ps;
+    longint boundary_ps;
+    longint sample_ps;
+    begin_case("packet sent with the core in reset, cam reset, then the core released");
+    held_send();
+    fall_ps = cam_rise(packet_edge + HELD_FALL_EDGE - 1) + longint'(SWEEP_PHASE * real'(CAM_PERIOD_PS));
+    rise_ps = rise_after(HELD_RISE_CYCLES);
+    held_finish($sformatf("cam reset on edge %0d, core released %0d cycles after edge 0", HELD_FALL_EDGE,
+                          HELD_RISE_CYCLES), fall_ps, rise_ps);
+
+    begin_case("packet sent with the core in reset, core released, then a cam reset");
+    held_send();
+    rise_ps = rise_after(EARLY_RISE_CYCLES);
+    fall_ps = cam_rise(packet_edge + EARLY_FALL_EDGE - 1) + longint'(SWEEP_PHASE * real'(CAM_PERIOD_PS));
+    held_finish($sformatf("core released %0d cycles after edge 0, cam reset on edge %0d", EARLY_RISE_CYCLES,
+                          EARLY_FALL_EDGE), fall_ps, rise_ps);
+
+    // Move the fall across the last time at which the first core edge out of reset still sees full.
+    begin_case("cam reset swept across the core's release");
+    quiet = 1'b1;
+    for (int step = -HELD_SWEEP_STEPS; step < HELD_SWEEP_STEPS; step++) begin
+      held_send();
+      rise_ps = rise_after(HELD_SWEEP_RISE);
+      sample_ps = core_rise(core_index_after(rise_ps) + (test_mode ? 0 : SYNC_STAGES));
+      boundary_ps = test_mode ? sample_ps : cam_rise(cam_index_after(sample_ps) - SYNC_STAGES);
+      fall_ps = boundary_ps + (2 * step + 1) * CAM_PERIOD_PS / 6;
+      held_finish($sformatf("cam reset %0.3f cam cycles from the boundary, %0.3f ns from the core release",
+                            real'(2 * step + 1) / 6.0, real'(fall_ps - rise_ps) / 1000.0), fall_ps, rise_ps);
+    end
+    quiet = 1'b0;
+
+    // the interface asks for the whole configuration after a core reset
+    configure();
+  endtask
+
+  // R31: a core reset around the take of a packet that waits behind a line
+  task automatic take_point(int cycles);
+    words_t words;
+    longint take;
+    longint fall_ps;
+    longint reach_ps;
+    int expected;
+    int verdict;
+    int outcome;
+    set_frame(1'b1);
+    idle(8);
+    send_line(QUARTER_PIXEL[1], zero_now, NO_VALUE, LOST);
+    idle(4);
+    set_frame(1'b0);
+    words = register_words(ZERO_BINS, WAITING_VALUE);
+    send_aligned(words);
+
+    // place the reset by the take edge
+    take = core_index_after(cam_rise(packet_edge + FULL_EDGE)) + TAKE_EDGE - 1;
+    if (test_mode) begin
+      fall_ps = core_rise(take + cycles - 1) + longint'(FALL_PHASE * real'(core_period_ps()));
+      reach_ps = fall_ps;
+    end else begin
+      fall_ps = core_rise(take + cycles - SYNC_STAGES) + longint'(FALL_PHASE * real'(core_period_ps()));
+      reach_ps = core_rise(take + cycles);
+    end
+    expected = take_expect(core_rise(take), reach_ps);
+    fork
+      begin
+        wait_until(fall_ps);
+        core_rst_n = 1'b0;
+      end
+      idle(TAKE_IDLE);
+    join
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    release_core_reset();
+    pass_lost_lines();
+
+    // show ZERO_BINS
+    set_frame(1'b1);
+    idle(8);
+    send_line(QUARTER_PIXEL[1], WAITING_VALUE, DEFAULT_ZERO);
+    verdict = last_entry;
+    idle(4);
+    set_frame(1'b0);
+    drain();
+    outcome = line_result[verdict] == 0 ? OUTCOME_KEPT : line_result[verdict] == 1 ? OUTCOME_LOST : OUTCOME_NONE;
+    judge_outcome($sformatf("core reset reaches the logic %0d core cycles from the take", cycles), expected, outcome);
+
+    // resend the configuration, as after every core reset
+    configure();
+  endtask
+
+  task automatic case_take_reset();
+    begin_case("core reset around the take of a packet waiting behind a line");
+    for (int cycles = TAKE_FIRST; cycles <= TAKE_LAST; cycles++) take_point(cycles);
+  endtask
+
   // Two lines offered together after a core reset. With the port held in the second line, the third
   // stalls in its read in half 0 and the fourth waits in half 1. The reset loses the third, and a
   // fifth line written during the reset takes half 0. Both halves are then offered in the same cycle,
@@ -1097,6 +1460,13 @@ module packet_reset_tb;
     void'($value$plusargs("mode=%s", mode));
     void'($value$plusargs("sweep_step=%d", sweep_step));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("rules=%s", rules));
+    if (rules == "r13") begin
+      release13_rules = 1'b1;
+    end else if (rules != "r131") begin
+      fail($sformatf("unknown +rules=%s, use r131 or r13", rules));
+      finish_test();
+    end
     if (mode == "test") begin
       test_mode = 1'b1;
     end else if (mode != "func") begin
@@ -1108,8 +1478,8 @@ module packet_reset_tb;
     // 1,088 core periods in whole cam cycles
     start_cycles = int'(1088.0 * period_ns / (2.0 * CAM_HALF_NS));
     since_start = start_cycles;
-    $display("packets and resets: %s mode, core_clk %0.3f ns, cam_clk %0.3f ns, start every %0d cam cycles",
-             mode, period_ns, 2.0 * CAM_HALF_NS, start_cycles);
+    $display("packets and resets: %s mode, core_clk %0.3f ns, cam_clk %0.3f ns, start every %0d cam cycles, %s rules",
+             mode, period_ns, 2.0 * CAM_HALF_NS, start_cycles, rules);
 
     // Assert the power-up resets after time zero, so that in test mode their edge reaches every flop.
     #(1.0);
@@ -1132,7 +1502,10 @@ module packet_reset_tb;
     case_post_reset_packet();
     case_two_waiting();
     case_core_reset();
+    case_held_packet();
+    case_take_reset();
     case_cut_sweep();
+    case_cut_phases();
     case_both_offered();
     finish_test();
   end
