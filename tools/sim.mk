@@ -31,7 +31,7 @@ define simulation_target
 $(SIM_DIR)/$(1).verdict: FORCE
 	@mkdir -p $(SIM_DIR)
 	@echo "simulating $(1)"
-	@$(SIM_COMMAND) -f $(2) --top $(3) $(4) > $(SIM_DIR)/$(1).log 2>&1 || { tail -20 $(SIM_DIR)/$(1).log; echo "FAIL $(1): simulator exit"; exit 1; }
+	@$(SIM_COMMAND) -f $(2) --top $(3) $(4) > $(SIM_DIR)/$(1).log 2>&1 || { grep -m5 ERROR $(SIM_DIR)/$(1).log; tail -20 $(SIM_DIR)/$(1).log; echo "FAIL $(1): simulator exit"; exit 1; }
 	@python3 scripts/sim_verdict.py $(1) $(SIM_DIR)/$(1).log | tee $$@
 endef
 
@@ -84,6 +84,8 @@ ECO2_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" "
 
 $(eval $(call simulation_target,eco2_packet_func,$(ECO2_SIM_SRC)/packet_reset.f,packet_reset_tb,+mode=func +period_ns=8.333))
 $(eval $(call simulation_target,eco2_packet_test,$(ECO2_SIM_SRC)/packet_reset.f,packet_reset_tb,+mode=test +period_ns=8.333))
+$(eval $(call simulation_target,eco2_packet_func_125,$(ECO2_SIM_SRC)/packet_reset.f,packet_reset_tb,+mode=func +period_ns=8.0))
+$(eval $(call simulation_target,eco2_packet_test_125,$(ECO2_SIM_SRC)/packet_reset.f,packet_reset_tb,+mode=test +period_ns=8.0))
 $(eval $(call simulation_target,eco2_bg_power_up_func,$(ECO2_SIM_SRC)/bg_power_up.f,bg_power_up_tb,+mode=func))
 $(eval $(call simulation_target,eco2_bg_power_up_test,$(ECO2_SIM_SRC)/bg_power_up.f,bg_power_up_tb,+mode=test))
 $(eval $(call simulation_target,eco2_edge_func,$(ECO2_SIM_SRC)/release_edge.f,release_edge_tb,+mode=func +period_ns=8.333))
@@ -95,9 +97,38 @@ $(eval $(call failing_target,rtl12_packet_test,$(ECO2_SIM_SRC)/packet_reset_rtl1
 
 .PHONY: test-eco2 test-eco2-rtl12
 test-eco2: eco2-sources $(SIM_DIR)/eco2_packet_func.verdict $(SIM_DIR)/eco2_packet_test.verdict \
+  $(SIM_DIR)/eco2_packet_func_125.verdict $(SIM_DIR)/eco2_packet_test_125.verdict \
   $(SIM_DIR)/eco2_bg_power_up_func.verdict $(SIM_DIR)/eco2_bg_power_up_test.verdict $(SIM_DIR)/eco2_edge_func.verdict $(SIM_DIR)/eco2_edge_test.verdict \
   $(foreach run,$(ECO2_BENCH_RUNS),$(SIM_DIR)/eco2_bench_$(call bench_name,$(run)).verdict)
 test-eco2-rtl12: eco1-sources eco2-sources $(SIM_DIR)/rtl12_packet_func.verdict $(SIM_DIR)/rtl12_packet_test.verdict
+
+# the packet-reset runs alone, on the patched copy as it stands, for the
+# planted faults that only this test catches (signoff/ascan_eco2.toml)
+.PHONY: packet-runs
+packet-runs: $(SIM_DIR)/eco2_packet_func.verdict $(SIM_DIR)/eco2_packet_test.verdict \
+  $(SIM_DIR)/eco2_packet_func_125.verdict $(SIM_DIR)/eco2_packet_test_125.verdict
+
+# Release 1.3.1: the directed test judged by release 1.3's statements of the
+# reset rules (+rules=r13) must fail on the patched RTL, since those
+# statements were wrong (R29 to R31).
+$(eval $(call failing_target,rules13_packet_func,$(ECO2_SIM_SRC)/packet_reset.f,packet_reset_tb,+mode=func +rules=r13 +period_ns=8.333))
+$(eval $(call failing_target,rules13_packet_test,$(ECO2_SIM_SRC)/packet_reset.f,packet_reset_tb,+mode=test +rules=r13 +period_ns=8.333))
+
+.PHONY: test-eco2-rules13
+test-eco2-rules13: eco2-sources $(SIM_DIR)/rules13_packet_func.verdict $(SIM_DIR)/rules13_packet_test.verdict
+
+# Release 1.3.1: the reader alone against a model of the writer's handshake,
+# with random traffic and resets, on release 1.3's reader
+READER_SEEDS ?= 1 2 3 4 5 6 7 8
+$(foreach seed,$(READER_SEEDS),$(eval $(call simulation_target,reader_s$(seed),tests/units/reader/reader.f,reader_tb,+seed=$(seed) +period_ns=8.333)))
+$(foreach seed,$(READER_SEEDS),$(eval $(call simulation_target,reader_125_s$(seed),tests/units/reader/reader.f,reader_tb,+seed=$(seed) +period_ns=8.0)))
+
+# reader-runs leaves the patched copy as it is, so that a planted fault in it
+# stays (signoff/ascan_eco2.toml, [[fault]] reader_take_twice).
+.PHONY: test-reader reader-runs
+test-reader: eco2-sources
+	$(MAKE) reader-runs
+reader-runs: $(foreach seed,$(READER_SEEDS),$(SIM_DIR)/reader_s$(seed).verdict $(SIM_DIR)/reader_125_s$(seed).verdict)
 
 # Release 1.3: the packet-reset test on routed netlists, with the kit's cell
 # models as the four-state check has them. It must pass on both grades'
@@ -109,16 +140,16 @@ $(SIM_DIR)/$(1).verdict: FORCE
 	@head -n -1 $(SIM_DIR)/$(1)/files.f > $(SIM_DIR)/$(1)/packet_reset.f
 	@echo tests/units/reader/packet_reset_tb.sv >> $(SIM_DIR)/$(1)/packet_reset.f
 	@echo "simulating $(1) on $(2)"
-	@$(SIM_COMMAND) -nospecify -f $(SIM_DIR)/$(1)/packet_reset.f --top packet_reset_tb $(3) +period_ns=8.333 \
-	  > $(SIM_DIR)/$(1).log 2>&1 || $(if $(4),true,{ tail -20 $(SIM_DIR)/$(1).log; echo "FAIL $(1): simulator exit"; exit 1; })
+	@$(SIM_COMMAND) -nospecify -f $(SIM_DIR)/$(1)/packet_reset.f --top packet_reset_tb $(3) \
+	  > $(SIM_DIR)/$(1).log 2>&1 || $(if $(4),true,{ grep -m5 ERROR $(SIM_DIR)/$(1).log; tail -20 $(SIM_DIR)/$(1).log; echo "FAIL $(1): simulator exit"; exit 1; })
 	@python3 scripts/sim_verdict.py $(1) $(SIM_DIR)/$(1).log $(4) | tee $$@
 endef
 
-$(eval $(call netlist_packet_target,eco2_netlist_func,build/ascan_eco2/layout/final.v,+mode=func,))
-$(eval $(call netlist_packet_target,eco2_netlist_test,build/ascan_eco2/layout/final.v,+mode=test,))
-$(eval $(call netlist_packet_target,eco2_125_netlist_func,build/ascan125_eco2/layout/final.v,+mode=func,))
-$(eval $(call netlist_packet_target,eco2_125_netlist_test,build/ascan125_eco2/layout/final.v,+mode=test,))
-$(eval $(call netlist_packet_target,rtl12_netlist_func,build/ascan_eco1/layout/final.v,+mode=func,expect-fail))
+$(eval $(call netlist_packet_target,eco2_netlist_func,build/ascan_eco2/layout/final.v,+mode=func +period_ns=8.333,))
+$(eval $(call netlist_packet_target,eco2_netlist_test,build/ascan_eco2/layout/final.v,+mode=test +period_ns=8.333,))
+$(eval $(call netlist_packet_target,eco2_125_netlist_func,build/ascan125_eco2/layout/final.v,+mode=func +period_ns=8.0,))
+$(eval $(call netlist_packet_target,eco2_125_netlist_test,build/ascan125_eco2/layout/final.v,+mode=test +period_ns=8.0,))
+$(eval $(call netlist_packet_target,rtl12_netlist_func,build/ascan_eco1/layout/final.v,+mode=func +period_ns=8.333,expect-fail))
 
 .PHONY: test-eco2-netlist
 test-eco2-netlist: $(SIM_DIR)/eco2_netlist_func.verdict $(SIM_DIR)/eco2_netlist_test.verdict \
