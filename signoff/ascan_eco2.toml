@@ -113,6 +113,103 @@ top = "packet_reset_tb"
 files = ["tests/units/reader/packet_reset_tb.sv"]
 plusargs = ["+mode=func", "+mode=test"]
 
+# Faults planted in release 1.3's new reader logic and at the bin port's
+# reset, each in the patched copy of the RTL (tests/faults/faults.py lists
+# them). Most fail the top-level bench. Three fail only the packet-reset
+# test, which the bench check doesn't run, and a take that ignores taken
+# reads a packet twice but changes no port, so the reader's unit test
+# catches it. The five reader faults that change no output at all, and two
+# mutants of sign-off's draw that survive every bench, are proved equal
+# instead (make proofs, tests/formal/).
+[[fault]]
+name = "reader_held0_never_set"
+build = "python3 tests/faults/faults.py plant reader_held0_never_set"
+fails = "bench"
+
+[[fault]]
+name = "reader_held_not_cleared"
+build = "python3 tests/faults/faults.py plant reader_held_not_cleared"
+fails = "bench"
+
+[[fault]]
+name = "reader_take_any_half"
+build = "python3 tests/faults/faults.py plant reader_take_any_half"
+fails = "bench"
+
+[[fault]]
+name = "reader_take_unoffered"
+build = "python3 tests/faults/faults.py plant reader_take_unoffered"
+fails = "bench"
+
+[[fault]]
+name = "reader_seen_stuck_0"
+build = "python3 tests/faults/faults.py plant reader_seen_stuck_0"
+command = "make packet-runs"
+says = "applied after the one sent after it"
+
+[[fault]]
+name = "reader_seen_stuck_1"
+build = "python3 tests/faults/faults.py plant reader_seen_stuck_1"
+fails = "bench"
+
+[[fault]]
+name = "reader_older_stuck"
+build = "python3 tests/faults/faults.py plant reader_older_stuck"
+command = "make packet-runs"
+says = "the new line ran on the old ZERO_BINS"
+
+[[fault]]
+name = "reader_sequence_inverted"
+build = "python3 tests/faults/faults.py plant reader_sequence_inverted"
+fails = "bench"
+
+[[fault]]
+name = "reader_start_unheld"
+build = "python3 tests/faults/faults.py plant reader_start_unheld"
+fails = "bench"
+
+[[fault]]
+name = "reader_take_no_taken"
+build = "python3 tests/faults/faults.py plant reader_take_no_taken"
+fails = "bench"
+
+[[fault]]
+name = "reader_older_one_candidate"
+build = "python3 tests/faults/faults.py plant reader_older_one_candidate"
+fails = "bench"
+
+[[fault]]
+name = "reader_candidate_unheld"
+build = "python3 tests/faults/faults.py plant reader_candidate_unheld"
+fails = "bench"
+
+[[fault]]
+name = "reader_older_both_only"
+build = "python3 tests/faults/faults.py plant reader_older_both_only"
+command = "make packet-runs"
+says = "the new line ran on the old ZERO_BINS"
+
+[[fault]]
+name = "reader_held_other_half"
+build = "python3 tests/faults/faults.py plant reader_held_other_half"
+fails = "bench"
+
+[[fault]]
+name = "reader_single_pick_0"
+build = "python3 tests/faults/faults.py plant reader_single_pick_0"
+fails = "bench"
+
+[[fault]]
+name = "reader_take_twice"
+build = "python3 tests/faults/faults.py plant reader_take_twice"
+command = "make reader-runs"
+says = "a second time after one take"
+
+[[fault]]
+name = "output_valid_unreset"
+build = "python3 tests/faults/faults.py plant output_valid_unreset"
+fails = "bench"
+
 # coverage exclusions
 [[coverage.exclude]]
 module = "fft_twiddle"
