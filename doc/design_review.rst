@@ -15,7 +15,11 @@ against the rest of the design. R24 comes from a reading of release 1.1's
 interface, specification and RTL for faults at the ports. R25 to R27 come
 from a reading of release 1.2 for faults between units and at resets and
 mode changes, with a short directed simulation, and R28 from the review of
-the plan of R25's fix against the rest of the design.
+the plan of R25's fix against the rest of the design. R29 to R31 come from
+a reading of release 1.3's reader change against the interface's reset
+rules and the writer, with short simulations. They are faults of the
+interface's statements, not of the hardware, and release 1.3.1 corrects
+them.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +376,55 @@ the plan of R25's fix against the rest of the design.
        arrive in one cycle. Found on the plan, fixed in the same ECO.
      - ``packet_reset_tb.sv``, the case above and the same with Q: fails
        on release 1.2's RTL and passes on the patched RTL (run r19).
+   * - R29
+     - A packet sent while the core is held in reset is lost to a cam reset
+       that comes before the core's release. With ``core_rst_n`` low, a
+       packet setting ZERO_BINS to 128 is written and offered, but the
+       reader, in reset, can't take it. ``cam_rst_n`` falls 20 cam cycles
+       after its last word and clears the offer, ``core_rst_n`` is
+       released, and the next frame runs with ZERO_BINS 8, with no
+       dropped-packet state. Release 1.3's interface said that such a packet
+       is kept from 6 cam cycles on and taken after the core reset.
+     - medium
+     - The interface (release 1.3.1) states that the take needs the core
+       out of reset, gives the core edge from which the offer is sampled
+       after the release, and asks the sender to send the core
+       configuration after ``core_rst_n`` is released, or to resend it after
+       any cam reset that came while the core was held. The hardware is
+       unchanged.
+     - ``packet_reset_tb.sv``: the case above in both modes, the same with
+       the core released before the cam reset, and a sweep of the cam reset
+       across the core's release in thirds of a cam cycle, at both grades.
+       Judged by release 1.3's statements (``+rules=r13``) the case fails
+       (run r22).
+   * - R30
+     - The loss window of a packet at a cam reset was stated in whole cam
+       cycles from the last word on the pins (lost at 5 or fewer, kept from
+       6 in functional mode, 7 and 8 in test mode), which holds only at the
+       one phase of the fall that the directed test used. A fall 0.55 of a
+       cycle after the pins change keeps the packet at 5 counted cycles in
+       functional mode, and in test mode a fall counted as 7 keeps it.
+     - low
+     - The interface counts the window in edges, from the edge that samples
+       the last word to the first edge that samples ``cam_rst_n`` low: lost
+       up to 5 and kept from 6 in functional mode, lost up to 7, either at
+       8 and kept from 9 in test mode.
+     - ``packet_reset_tb.sv`` sweeps the fall at five phases of the cycle
+       (0.05 to 0.95 after an edge) for n = 3 to 11 in both modes at both
+       grades, and judges the long sweep by edges. Judged by release 1.3's
+       statements it fails at phases 0.05 and 0.25 (run r22).
+   * - R31
+     - A core reset that reaches the reader within about two core cycles
+       after it takes a packet can leave the writer's offer standing, since
+       no cam edge has yet sampled the take, so the packet is taken again
+       after the release and applied. Release 1.3's interface said that a
+       core reset loses every packet taken but not yet read.
+     - low
+     - The interface states that a packet taken less than one ``cam_clk``
+       cycle before the core reset reaches the reader may be lost or kept,
+       which the sender's rule after a core reset covers.
+     - ``packet_reset_tb.sv`` places the core reset from two core cycles
+       before the take to five after it, in both modes at both grades, and
+       accepts either outcome only inside the stated band. Judged by
+       release 1.3's statements it fails at one or two points in each run
+       (run r22).

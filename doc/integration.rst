@@ -323,6 +323,27 @@ also hold for the earlier releases and cost them nothing: after a core
 reset, send the whole core configuration again, and keep the spacing of 544
 (522) cam cycles between starts across a cam reset.
 
+Interface correction: releases 1.0 to 1.3
+-----------------------------------------
+
+Release 1.3.1 (hardware, layout and views of release 1.3) corrects what
+``doc/interface.rst`` states about packets at resets. The block behaves as
+before. What the earlier statements got wrong:
+
+* A packet sent while the core is held in reset is not taken until the
+  core's release, so a cam reset before the release loses it in every
+  release. Send the core configuration after ``core_rst_n`` is released, and
+  resend it after any cam reset that came while the core was held.
+* Release 1.3's loss window at a cam reset was given in whole cam cycles from
+  the pins, which holds at one phase of the fall only. It is now counted in
+  ``cam_clk`` edges, with a band of one edge in test mode where either
+  outcome occurs. The 10-cycle resend rule is unchanged and covers it.
+* A core reset that reaches the reader less than one ``cam_clk`` cycle after
+  it takes a packet can leave the packet offered, so the packet is taken
+  again after the release and applied, where release 1.3's statement had it
+  lost. Resending the whole core configuration after a core reset, as
+  before, covers both outcomes.
+
 Fill and density
 ----------------
 

@@ -198,26 +198,59 @@ A line that the reader has already taken is read whole. A line offered but
 not yet taken when the cleared ``full`` flag reaches the reader is dropped.
 
 A core register or table packet that the reader has taken is read and
-applied whole, in order, whatever the cam side does after. A cam reset cuts
-such a packet only if it acts before the reader takes it: the packet is then
-lost without entering the dropped-packet state. Counted in whole cam cycles
-from the cycle that carries the packet's last word to the fall of
-``cam_rst_n``, the packet is lost at 5 cycles or fewer and kept from 6 on in
-functional mode, and lost at 7 or fewer and kept from 8 on in test mode, at
-both grades. If ``cam_rst_n`` falls within 10 cam cycles after a packet's
-last word, resend the packet after the reset. Releases 1.0 to 1.2 lose
-every packet that is offered but not yet read when a cam reset comes (see
-the erratum in the integration notes).
+applied whole, in order, whatever the cam side does after. The take is
+counted in clock edges from the ``cam_clk`` edge that samples the packet's
+last word (edge 0). The writer offers the packet on edge 7. The reader
+takes it on the second ``core_clk`` edge after the first one that samples
+the offer, and only while the core logic is out of reset. Once a
+``core_clk`` edge has sampled the offer, the packet is kept. A cam reset
+that acts before that edge cuts the packet: it is lost without entering
+the dropped-packet state. Counted as the first ``cam_clk`` edge n that
+samples ``cam_rst_n`` low, the outcome is the same at both grades and at
+every phase of the fall:
+
+==========  ==========  ======================  ==========
+mode        lost        either                  kept
+==========  ==========  ======================  ==========
+functional  n <= 5      none                    n >= 6
+test        n <= 7      n = 8                   n >= 9
+==========  ==========  ======================  ==========
+
+In functional mode the cam reset acts on edge n + 2, so from n = 6 on the
+offer stands for at least one ``cam_clk`` cycle, which holds a
+``core_clk`` edge. In test mode the reset acts at the fall, and for n = 8
+the packet is kept only if a ``core_clk`` edge comes between edge 7 and the
+fall. If ``cam_rst_n`` falls within 10 ``cam_clk`` cycles after a packet's
+last word, resend the packet after the reset.
+
+While the core is held in reset the reader takes nothing, so a packet sent
+then waits for the core's release, and a cam reset before the take loses
+it in the same way. In functional mode the core logic leaves reset on the
+third ``core_clk`` edge that samples ``core_rst_n`` high, the offer is
+sampled from the fourth such edge on, and the packet is taken on the sixth.
+In test mode the first ``core_clk`` edge after the rise of ``core_rst_n``
+samples the offer. Send the core configuration after ``core_rst_n`` is
+released, and resend it after any cam reset that came while the core was
+held in reset. Releases 1.0 to 1.2 lose every packet that is offered but
+not yet read when a cam reset comes (see the erratum in the integration
+notes).
 
 A core reset alone loses every line in the core pipeline, empties the FIFO,
 holds ``bin_valid`` low and returns the core registers to their defaults.
 The halves that the reader held are released. A line or packet still
 offered by the writer is taken after the reset. From release 1.3 a core
 reset also loses every packet that the reader has taken but not yet read,
-and the rest of one that it is reading. The table entries that such a packet
-wrote before the reset keep their new values, and the rest keep their old
-ones. After a core reset, resend the whole core configuration, registers and
-tables, before the next frame.
+and the rest of one that it is reading. The table entries that such a
+packet wrote before the reset keep their new values, and the rest keep
+their old ones. A packet taken less than one ``cam_clk`` cycle before the
+core reset reaches the reader's logic (the third ``core_clk`` edge that
+samples ``core_rst_n`` low, or the fall in test mode) may be either lost or
+kept. The writer drops the offer only after a ``cam_clk`` edge has sampled
+the take, so if none has, the packet is still offered after the release
+and is taken again and applied. In functional mode this band covers a reset
+that reaches the logic on the take's edge or up to two ``core_clk`` edges
+after it. After a core reset, resend the whole core configuration,
+registers and tables, before the next frame, which covers both outcomes.
 
 Test mode is left with the resets asserted: hold ``cam_rst_n`` and
 ``core_rst_n`` low, lower ``test_mode``, and release the resets at least

@@ -530,13 +530,22 @@ arrive in the same cycle, as after a core reset, do the sequence numbers
 decide.
 
 The window that remains, from a packet's last word to the reader's take, is
-7.5 cam cycles to ``full`` rising, then two synchronizer stages and the take
-register on ``core_clk``. ``tests/units/reader/packet_reset_tb.sv`` sweeps
-the cam reset over every cam cycle from the packet's last word to past the
-end of its read. The packet is lost at offsets up to 5 and kept from 6 in
-functional mode, and lost up to 7 and kept from 8 in test mode, where the
-reset acts without the synchronizer's delay. The interface states these
-figures with a sender's rule of 10 cycles.
+7 ``cam_clk`` edges to the offer, then two synchronizer stages and the take
+register on ``core_clk``. The interface counts it in edges, from the edge
+that samples the last word to the first edge that samples ``cam_rst_n``
+low: the packet is lost up to edge 5 and kept from edge 6 in functional
+mode, and lost up to edge 7, either at edge 8 and kept from edge 9 in test
+mode, where the reset acts without the synchronizer's delay.
+``tests/units/reader/packet_reset_tb.sv`` sweeps the cam reset over every
+cycle from the packet's last word to past the end of its read, and over
+five phases within the cycle near the boundary, at both grades. Release 1.3
+stated the window in whole cycles from the pins, which holds at one phase
+only (R30), and release 1.3.1 corrects the statement. The take also needs
+the core out of reset, so a packet sent while the core is held is lost to
+a cam reset before the core's release (R29), and a core reset that reaches
+the reader less than one ``cam_clk`` cycle after a take can leave the offer
+standing, so the packet is taken again (R31). The hardware is the same in
+both releases.
 
 Two consequences are visible at the ports and are stated in the interface.
 A core reset now loses a packet that is taken or being read, where an
