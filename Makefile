@@ -648,7 +648,7 @@ signoff: own-checks eco1-sources eco1-synth eco1 eco2-sources eco2-synth eco2 ec
 	signoff run signoff/ascan_eco2.toml --only parasitics --out $(ECO2_BUILD)/signoff_parasitics
 	$(MAKE) eco2-125
 	$(MAKE) clock-check scan-shift four-state-layout CHECK_LAYOUT=$(ECO2_125_LAYOUT_DIR)/final.def
-	$(MAKE) test-eco2-netlist
+	$(MAKE) test-eco2-netlist test-eco2-rules13 test-reader proofs
 	mkdir -p $(ECO2_BUILD)/logs $(ECO2_125_BUILD)/logs build/eco2/logs
 	$(MAKE) equivalence-eco2-reference > build/eco2/logs/equivalence_reference_make.log 2>&1 & \
 	  reference=$$!; \
@@ -669,13 +669,20 @@ signoff: own-checks eco1-sources eco1-synth eco1 eco2-sources eco2-synth eco2 ec
 	$(MAKE) scan-shift CHECK_LAYOUT=$(ECO2_125_LAYOUT_DIR)/final.def CHECK_NETLIST=$(ECO2_125_BUILD)/handoff/ascan.v \
 	  CHECK_CHAINS=$(ECO2_125_BUILD)/handoff/ascan_scan.txt
 
+# Kept proofs that the planted faults and the two mutants which change no
+# output are equal to release 1.3's RTL (tests/formal)
+.PHONY: proofs
+proofs: eco2-sources
+	python3 tests/formal/run_proofs.py
+
 # timing and electrical checks alone, between layouts
 signoff-quick: $(LAYOUT_DIR)/final.gds
 	signoff run signoff/ascan.toml --only slack,electrical --out $(BUILD)/signoff_quick
 
 # everything that runs on each landing
 ci: test-model test-cases test-units signoff-function place check-floorplan equivalence early four-state scan-shift four-state-layout \
-  test-eco1 test-eco1-rtl11 signoff-function-eco1 test-eco2 test-eco2-rtl12 signoff-function-eco2
+  test-eco1 test-eco1-rtl11 signoff-function-eco1 test-eco2 test-eco2-rtl12 test-eco2-rules13 test-reader proofs \
+  signoff-function-eco2
 
 clean:
 	rm -rf $(BUILD)
