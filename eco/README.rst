@@ -21,7 +21,9 @@ patch                      release  change
 ``line_reader.patch``      1.3      the reader takes a packet half as soon as it is offered and
                                     orders its candidates by arrival
 ``release_edge.patch``     1.3      the release-edge test keeps the start rule across each cam
-                                    reset, which release 1.3 requires
+                                    reset, which release 1.3 requires; from release 1.3.1 it also
+                                    holds bins at the port across a core reset and caps its
+                                    messages per case
 =========================  =======  ===============================================================
 
 ``make eco1-sources`` copies ``rtl/``, ``tb/``, ``model/`` and the case
