@@ -1283,6 +1283,24 @@ module packet_reset_tb;
     check_frame(1'b0);
   endtask
 
+  // A change of core_rst_n at a given time, made by a process of its own rather than a fork beside
+  // the cam side's stimulus, since a long initial block compiled for coverage can be split between a
+  // fork and its join.
+  event   core_edge_start;
+  longint core_edge_ps;
+  logic   core_edge_level;
+  logic   core_edge_busy = 1'b0;
+
+  initial begin : core_edge_process
+    forever begin
+      @(core_edge_start);
+      wait_until(core_edge_ps);
+      core_rst_n = core_edge_level;
+      if (!quiet && core_edge_level) $display("[%0.3f ns] core reset released", $realtime);
+      core_edge_busy = 1'b0;
+    end
+  end
+
   // R29: hold the core in reset and send a packet, which the writer offers and the reader can't take
   task automatic held_send();
     words_t words;
@@ -1298,14 +1316,12 @@ module packet_reset_tb;
     int verdict;
     int outcome;
     expected = held_expect(fall_ps, rise_ps);
-    fork
-      begin
-        wait_until(rise_ps);
-        core_rst_n = 1'b1;
-        if (!quiet) $display("[%0.3f ns] core reset released", $realtime);
-      end
-      cam_reset_at(fall_ps);
-    join
+    core_edge_ps = rise_ps;
+    core_edge_level = 1'b1;
+    core_edge_busy = 1'b1;
+    -> core_edge_start;
+    cam_reset_at(fall_ps);
+    wait (!core_edge_busy);
     repeat (SYNC_STAGES + 8) @(posedge core_clk);
 
     // the first line after the cam reset seeds the background
@@ -1390,13 +1406,12 @@ module packet_reset_tb;
       reach_ps = core_rise(take + cycles);
     end
     expected = take_expect(core_rise(take), reach_ps);
-    fork
-      begin
-        wait_until(fall_ps);
-        core_rst_n = 1'b0;
-      end
-      idle(TAKE_IDLE);
-    join
+    core_edge_ps = fall_ps;
+    core_edge_level = 1'b0;
+    core_edge_busy = 1'b1;
+    -> core_edge_start;
+    idle(TAKE_IDLE);
+    wait (!core_edge_busy);
     repeat (RESET_CYCLES) @(posedge core_clk);
     release_core_reset();
     pass_lost_lines();
