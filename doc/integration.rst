@@ -9,7 +9,8 @@ repair. This guide gives what you must meet when you place the block in the
 chip, and what you get from it. The views are those of release 1.3, which
 is release 1.1's routed layout with the metal fix of release 1.2 at the
 camera inputs and a functional ECO in the line reader (see the errata
-below). Its figures come from run r20 (``final.def`` SHA-256 ``cb33f01b``)
+below). Release 1.3.1 hands off the same views, with the interface's reset
+rules for packets corrected (see the interface correction below). Its figures come from run r20 (``final.def`` SHA-256 ``cb33f01b``)
 and equal those of release 1.1 (runs r14 and r15, ``final.def``
 ``719de69a``) except where a table says otherwise. Releases 1.0 (commit
 09c8595), 1.1 (commit c71f949) and 1.2 (commit afe2685) have the same
@@ -379,7 +380,10 @@ the Liberty arcs only clock to ``bin_valid`` was compared.
 Status
 ------
 
-Release 1.3 (commit c6b8c8c) is signed off at both grades (runs r20 and
-r21), as is release 1.2 (runs r17 and r18). Release 1.1's base is signed
+Release 1.3.1 (tag ``release-1.3.1``) hands off release 1.3's views with
+the corrected interface, and is signed off at both grades with its new
+tests and planted faults (run r23). Release 1.3 (commit c6b8c8c) is signed
+off at both grades (runs r20 and r21), as is release 1.2 (runs r17 and
+r18). Release 1.1's base is signed
 off (runs r14 and r15), and its 125 MHz grade stays open on one check that
 its tool can't run on an unchanged layout (runs r05 to r10, r13 to r16).

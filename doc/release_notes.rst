@@ -5,6 +5,81 @@ Every release of ``ascan`` is one commit that ``make signoff`` rebuilds
 from a clean clone. The newest release comes first. Each figure names the
 run it comes from, and the run records are in ``runs/``.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 corrects what the interface states about packets at resets,
+and closes test items that had stood open since earlier releases. Its
+hardware, layout and hand-off views are those of release 1.3.
+
+The statements
+~~~~~~~~~~~~~~
+
+Release 1.3.1 answers findings R29 to R31 (see ``doc/design_review.rst``),
+which are faults of release 1.3's interface, not of the block. A packet
+sent while the core is held in reset waits for the core's release, so a
+cam reset before the release loses it (R29). The loss window at a cam
+reset holds only when it is counted in ``cam_clk`` edges, and in test mode
+it has a band of one edge where either outcome occurs (R30). A core reset
+that reaches the reader less than one ``cam_clk`` cycle after a take can
+leave the packet offered, so it is taken again and applied (R31). The
+interface states each outcome with the sender's rules, and the integration
+notes say what this means for releases 1.0 to 1.3. The extended directed
+test fails when it judges by release 1.3's statements, with 11 and 10
+errors (functional and test mode, 8.333 ns), and passes by the corrected
+ones on the RTL and on both grades' routed netlists (run r22).
+
+The tests
+~~~~~~~~~
+
+============================================  ================================================
+item                                          release 1.3.1 (run r22)
+============================================  ================================================
+faults planted in the reader's new logic      kept in ``tests/faults/faults.py``; 16 of them
+                                              and the bin port's reset fault are
+                                              ``[[fault]]`` entries of both grades, 17 of 17
+                                              caught
+the fault neither caught nor proved           ``reader_take_twice``: caught by the reader's
+                                              new unit test, ``tests/units/reader/reader_tb.sv``
+faults that change no output                  five, proved equal by ``make proofs``
+two mutants that survive every bench          proved equal by ``make proofs``
+the release-edge test's ``bin_valid`` check   seen to fail on a copy without the valid's reset
+============================================  ================================================
+
+Verdicts
+~~~~~~~~
+
+Release 1.3.1 is the commit tagged ``release-1.3.1``. Its layout is release
+1.3's (``final.def`` cb33f01b, GDS b72bdb9d for both grades), and no layout
+stage ran for it.
+
+=======  ==============================  ==================  ==================
+grade    configuration                   sign-off (r23)      ``--release`` (r23)
+=======  ==============================  ==================  ==================
+120 MHz  ``signoff/ascan_eco2.toml``     SIGNOFF PASS        SIGNOFF PASS
+125 MHz  ``signoff/ascan125_eco2.toml``  SIGNOFF PASS        SIGNOFF PASS
+=======  ==============================  ==================  ==================
+
+Each run passed 32 checks, ``faults`` among them, and the 18 recorded
+figures of each grade equal r20's, so the targets table of release 1.3
+stands. ``make signoff`` and CI now also run the packet-reset test judged by
+release 1.3's statements (must fail), the reader's unit test and the proofs.
+
+Open items
+~~~~~~~~~~
+
+* The directed test places the core's release and the core reset at one
+  phase of the clock each. The reader's unit test and the proofs' writer
+  model are simpler than the writer's RTL, and several of the unit test's
+  messages were never seen to fail (run r22).
+* The proof that ``u_cam_ingest.out_tag`` without reset changes no port is
+  made in two halves, and the step from the halves to the block's ports is
+  argued. Sign-off's mutant check still lists both proved mutants as
+  survivors, since its own proof gives up after about a minute.
+* The items of release 1.3 below stand, except the cut window at one phase,
+  the planted faults outside the project and the release-edge test's
+  unfailable check, which this release closes.
+
 Release 1.3
 -----------
 

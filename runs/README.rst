@@ -63,6 +63,8 @@ r20    f393a1b+  6          sign-off      +0.588    0.000    +0.064     0       
 r20    f393a1b+  6          sign-off 8.0  +0.255    0.000    +0.064     0         0      53,600    974,082
 r21    c6b8c8c   6          sign-off      +0.588    0.000    +0.064     0         0      53,600    974,082
 r21    c6b8c8c   6          sign-off 8.0  +0.255    0.000    +0.064     0         0      53,600    974,082
+r23    cc925a5+  6          sign-off      +0.588    0.000    +0.064     0         0      53,600    974,082
+r23    cc925a5+  6          sign-off 8.0  +0.255    0.000    +0.064     0         0      53,600    974,082
 r15    c71f949   6          release       +0.594    0.000    +0.080     0         0      53,595    974,021
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
@@ -137,3 +139,11 @@ Records:
 * ``r21_release_1_3.rst``: release 1.3, ``make signoff`` from a clean clone
   of commit c6b8c8c with both verdicts, the release runs of both grades and
   the hand-off views' sums.
+* ``r22_reset_statements.rst``: the interface's reset rules for packets
+  (R29 to R31) shown failing in the extended directed test, the corrected
+  statements' boundaries, the reader's unit test, the planted faults kept
+  as sign-off entries, the kept proofs, and a coverage build that failed on
+  two forks.
+* ``r23_release_1_3_1_signoff.rst``: release 1.3.1's two grades signed off
+  whole on release 1.3's layout, with the planted faults, and the release
+  runs.
