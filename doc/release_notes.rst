@@ -37,8 +37,8 @@ item                                          release 1.3.1 (run r22)
 ============================================  ================================================
 faults planted in the reader's new logic      kept in ``tests/faults/faults.py``; 16 of them
                                               and the bin port's reset fault are
-                                              ``[[fault]]`` entries of both grades, 17 of 17
-                                              caught
+                                              ``[[fault]]`` entries of both grades (at 125
+                                              MHz with ``--release`` only), 17 of 17 caught
 the fault neither caught nor proved           ``reader_take_twice``: caught by the reader's
                                               new unit test, ``tests/units/reader/reader_tb.sv``
 faults that change no output                  five, proved equal by ``make proofs``

@@ -121,95 +121,116 @@ plusargs = ["+mode=func", "+mode=test"]
 # reads a packet twice but changes no port, so the reader's unit test
 # catches it. The five reader faults that change no output at all, and two
 # mutants of sign-off's draw that survive every bench, are proved equal
-# instead (make proofs, tests/formal/).
+# instead (make proofs, tests/formal/). At this grade the faults are planted
+# only with --release: each fault copies the project, and in make signoff,
+# where both grades' runs plant theirs at the same time, the copies filled
+# the disk (run r24). The 120 MHz configuration plants the same faults in
+# every run.
 [[fault]]
 name = "reader_held0_never_set"
 build = "python3 tests/faults/faults.py plant reader_held0_never_set"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_held_not_cleared"
 build = "python3 tests/faults/faults.py plant reader_held_not_cleared"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_take_any_half"
 build = "python3 tests/faults/faults.py plant reader_take_any_half"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_take_unoffered"
 build = "python3 tests/faults/faults.py plant reader_take_unoffered"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_seen_stuck_0"
 build = "python3 tests/faults/faults.py plant reader_seen_stuck_0"
 command = "make packet-runs"
 says = "applied after the one sent after it"
+release = true
 
 [[fault]]
 name = "reader_seen_stuck_1"
 build = "python3 tests/faults/faults.py plant reader_seen_stuck_1"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_older_stuck"
 build = "python3 tests/faults/faults.py plant reader_older_stuck"
 command = "make packet-runs"
 says = "the new line ran on the old ZERO_BINS"
+release = true
 
 [[fault]]
 name = "reader_sequence_inverted"
 build = "python3 tests/faults/faults.py plant reader_sequence_inverted"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_start_unheld"
 build = "python3 tests/faults/faults.py plant reader_start_unheld"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_take_no_taken"
 build = "python3 tests/faults/faults.py plant reader_take_no_taken"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_older_one_candidate"
 build = "python3 tests/faults/faults.py plant reader_older_one_candidate"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_candidate_unheld"
 build = "python3 tests/faults/faults.py plant reader_candidate_unheld"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_older_both_only"
 build = "python3 tests/faults/faults.py plant reader_older_both_only"
 command = "make packet-runs"
 says = "the new line ran on the old ZERO_BINS"
+release = true
 
 [[fault]]
 name = "reader_held_other_half"
 build = "python3 tests/faults/faults.py plant reader_held_other_half"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_single_pick_0"
 build = "python3 tests/faults/faults.py plant reader_single_pick_0"
 fails = "bench"
+release = true
 
 [[fault]]
 name = "reader_take_twice"
 build = "python3 tests/faults/faults.py plant reader_take_twice"
 command = "make reader-runs"
 says = "a second time after one take"
+release = true
 
 [[fault]]
 name = "output_valid_unreset"
 build = "python3 tests/faults/faults.py plant output_valid_unreset"
 fails = "bench"
+release = true
 
 # coverage exclusions
 [[coverage.exclude]]
