@@ -382,7 +382,7 @@ Status
 
 Release 1.3.1 (tag ``release-1.3.1``) hands off release 1.3's views with
 the corrected interface, and is signed off at both grades with its new
-tests and planted faults (run r23). Release 1.3 (commit c6b8c8c) is signed
+tests and planted faults (runs r23 and r24). Release 1.3 (commit c6b8c8c) is signed
 off at both grades (runs r20 and r21), as is release 1.2 (runs r17 and
 r18). Release 1.1's base is signed
 off (runs r14 and r15), and its 125 MHz grade stays open on one check that

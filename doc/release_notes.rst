@@ -49,9 +49,9 @@ the release-edge test's ``bin_valid`` check   seen to fail on a copy without the
 Verdicts
 ~~~~~~~~
 
-Release 1.3.1 is the commit tagged ``release-1.3.1``. Its layout is release
-1.3's (``final.def`` cb33f01b, GDS b72bdb9d for both grades), and no layout
-stage ran for it.
+Release 1.3.1 is commit 1004df3 (tag ``release-1.3.1``). Its layout is
+release 1.3's (``final.def`` cb33f01b, GDS b72bdb9d for both grades), and
+no layout stage ran for it.
 
 =======  ==============================  ==================  ==================
 grade    configuration                   sign-off (r23)      ``--release`` (r23)
@@ -62,7 +62,10 @@ grade    configuration                   sign-off (r23)      ``--release`` (r23)
 
 Each run passed 32 checks, ``faults`` among them, and the 18 recorded
 figures of each grade equal r20's, so the targets table of release 1.3
-stands. ``make signoff`` and CI now also run the packet-reset test judged by
+stands. From a clean clone of 1004df3, ``make signoff`` exited 0 after 50
+min (run r24) with both verdicts, every recorded figure and r20's layout
+byte for byte. At 125 MHz it plants the faults only with ``--release``,
+since both grades' fault copies at once filled the disk in a first try. ``make signoff`` and CI now also run the packet-reset test judged by
 release 1.3's statements (must fail), the reader's unit test and the proofs.
 
 Open items

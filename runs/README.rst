@@ -65,6 +65,8 @@ r21    c6b8c8c   6          sign-off      +0.588    0.000    +0.064     0       
 r21    c6b8c8c   6          sign-off 8.0  +0.255    0.000    +0.064     0         0      53,600    974,082
 r23    cc925a5+  6          sign-off      +0.588    0.000    +0.064     0         0      53,600    974,082
 r23    cc925a5+  6          sign-off 8.0  +0.255    0.000    +0.064     0         0      53,600    974,082
+r24    1004df3   6          sign-off      +0.588    0.000    +0.064     0         0      53,600    974,082
+r24    1004df3   6          sign-off 8.0  +0.255    0.000    +0.064     0         0      53,600    974,082
 r15    c71f949   6          release       +0.594    0.000    +0.080     0         0      53,595    974,021
 =====  ========  =========  ============  ========  =======  =========  ========  =====  ========  ===========
 
@@ -147,3 +149,6 @@ Records:
 * ``r23_release_1_3_1_signoff.rst``: release 1.3.1's two grades signed off
   whole on release 1.3's layout, with the planted faults, and the release
   runs.
+* ``r24_release_1_3_1.rst``: release 1.3.1, ``make signoff`` from a clean
+  clone of commit 1004df3, after a first try whose fault copies filled the
+  disk.

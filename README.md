@@ -29,8 +29,9 @@ that a cam reset no longer loses a configuration packet that was sent
 whole. It is **signed off at both grades**: SIGNOFF PASS at 8.333 ns and at
 8.0 ns, 32 checks each over both modes and three corners, with the layout
 of run r20 and release 1.3.1's benches and planted faults, and PASS with
-`--release` at both grades (run r23). The block is one flat level, so its
-timing is its flat timing.
+`--release` at both grades (run r23). `make signoff` from a clean clone of
+the release commit repeated both verdicts and every recorded figure (run
+r24). The block is one flat level, so its timing is its flat timing.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -64,7 +65,7 @@ cells after routing.
 
 | release | commit | tag | 120 MHz | 125 MHz | runs |
 |---|---|---|---|---|---|
-| 1.3.1 | the tagged commit | `release-1.3.1` | SIGNOFF PASS, PASS with `--release` | SIGNOFF PASS, PASS with `--release` | r22, r23 |
+| 1.3.1 | 1004df3 | `release-1.3.1` | SIGNOFF PASS, PASS with `--release` | SIGNOFF PASS, PASS with `--release` | r22, r23, r24 |
 | 1.3 | c6b8c8c | `release-1.3` | SIGNOFF PASS, PASS with `--release` | SIGNOFF PASS, PASS with `--release` | r20, r21 |
 | 1.2 | afe2685 | `release-1.2` | SIGNOFF PASS, PASS with `--release` | SIGNOFF PASS, PASS with `--release` | r17, r18 |
 | 1.1 | c71f949 | `release-1.1` | SIGNOFF PASS, PASS with `--release` | SIGNOFF OPEN (`frozen` tool row), FAIL with `--release` | r14, r15 |
@@ -72,7 +73,8 @@ cells after routing.
 
 Each release builds from its own commit. Release 1.3.1 hands off release
 1.3's layout and views and corrects the interface's reset rules for
-packets. The history of each release, its before-and-after figures and its
+packets. The commits after 1004df3 add the record of its clean-clone
+rebuild (run r24) and change documents only. The history of each release, its before-and-after figures and its
 open items are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Open items
@@ -112,7 +114,7 @@ checks (floorplan, clock insertion and skew over every sink, scan shift,
 four-state) on each layout, and writes the power by part and the hand-off
 views to `build/ascan_eco2/handoff/` and `build/ascan125_eco2/handoff/`
 (listed in [doc/integration.rst](doc/integration.rst)). It took 38 min in
-run r21 at 8 threads. The time depends on the machine and its load, and
+run r21 and 50 min in r24 at 8 threads. The time depends on the machine and its load, and
 most of it is the DRC with the kit's extra rules, which took 33 minutes in
 each run of r21 and 45 in r23 with CI running beside it. `make signoff-1.2`
 and `make signoff-1.1` run the earlier releases' sequences. The single
