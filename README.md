@@ -74,8 +74,8 @@ cells after routing.
 Each release builds from its own commit. Release 1.3.1 hands off release
 1.3's layout and views and corrects the interface's reset rules for
 packets. The commits after 1004df3 add the record of its clean-clone
-rebuild (run r24) and change documents only. The history of each release, its before-and-after figures and its
-open items are in [doc/release_notes.rst](doc/release_notes.rst).
+rebuild (run r24) and change documents only. The history of each
+release, its before-and-after figures and its open items are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Open items
 
@@ -86,6 +86,7 @@ These stay open in release 1.3.1, and the release notes describe each one.
 * Sign-off's mutant draw did not reach the reader's new logic. The planted faults stand in, now kept as sign-off's `[[fault]]` entries and proofs.
 * Sign-off's mutant check still lists `u_cam_ingest.out_tag` and `u_core_config.address[2]` as survivors. `make proofs` proves each equal at its unit, and for `out_tag` the step from the two halves of its proof to the block's ports is argued, not proved. A third mutant survives the top-level bench alone, and one branch (the -j clamp) is not reached.
 * The directed test places the core's release and the core reset at one phase of the clock each, and the reader's unit test and the proofs' writer model are simpler than the writer's RTL.
+* The 125 MHz configuration plants the faults only with `--release`, because both grades' fault copies at once filled the disk in `make signoff` (r24).
 * Density rules were not run, and the GDS has no metal fill.
 * The hand-off views read back 35 ps of setup and 12 ps of hold below sign-off's.
 * Earlier items: `rtl`'s 320 random compare points, the stall sweep, the reset test's pin-edge check, sign-off's utilization above the band, and ring power at full rate only.
