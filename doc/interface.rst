@@ -53,16 +53,16 @@ missing from the bins. The tag wraps modulo 2**16. The first line after a cam
 reset or a ``RESEED`` command seeds the background, and its bins are all zero.
 
 Lines and packets together may start at most once every 1,088 ``core_clk``
-periods, rounded to the nearest whole ``cam_clk`` cycle: 544 cycles at
-120 MHz and 522 (1,087.5 core periods) at 125 MHz. This is a rule for the
-sender. It keeps a free bank half ready at every start, provided
-that ``bin_ready`` was low for no more than 64 core cycles in total during the
-2,176 core cycles before the start. A longer stall holds the reader, and a
-line or packet that then finds no free half is dropped whole. The rule
-counts across a cam reset: from release 1.3 a half that holds a packet taken
-by the core side stays busy through the reset until the packet is read, so
-the first start after a cam reset must also come at least 544 (522) cam
-cycles after the last start before it.
+periods, rounded to the nearest whole ``cam_clk`` cycle: 544 cycles at 120
+MHz and 522 (1,087.5 core periods) at 125 MHz. This is a rule for the
+sender. It keeps a free bank half ready at every start, provided that the
+core logic was out of reset and ``bin_ready`` was low for no more than 64
+core cycles in total during the 2,176 core cycles before the start. A longer
+stall holds the reader, and a line or packet that then finds no free half is
+dropped whole. The rule counts across a cam reset: from release 1.3 a half
+that holds a packet taken by the core side stays busy through the reset
+until the packet is read, so the first start after a cam reset must also
+come at least 544 (522) cam cycles after the last start before it.
 
 Dropped packets
 ~~~~~~~~~~~~~~~
@@ -172,7 +172,8 @@ Every address, data and enable pin of a memory therefore changes at a reset
 only while its port is disabled, so a reset never disturbs a stored word.
 PHASE, DISP and a bank half taken by the reader keep their contents. The cam domain's ports are bank port A and BG, the core
 domain's bank port B, PHASE, DISP and the FFT delays. In ``test_mode`` the
-synchronizers are bypassed and the reset inputs act at once.
+synchronizers are bypassed and the reset inputs act at once, and with
+``scan_en`` low the block otherwise works as in functional mode.
 
 While the cam domain is in reset the camera inputs are ignored. Drive
 ``cam_line_valid`` and ``cam_frame_valid`` to defined levels from the edge
@@ -196,6 +197,9 @@ A cam reset alone:
 
 A line that the reader has already taken is read whole. A line offered but
 not yet taken when the cleared ``full`` flag reaches the reader is dropped.
+A line is taken when its read starts. With no line or packet being read or
+waiting ahead of it, that is on the edge of a packet's take, so the table
+below holds for the line too. Otherwise it is when the read ahead of it ends.
 
 A core register or table packet that the reader has taken is read and
 applied whole, in order, whatever the cam side does after. The take is
@@ -237,20 +241,21 @@ notes).
 
 A core reset alone loses every line in the core pipeline, empties the FIFO,
 holds ``bin_valid`` low and returns the core registers to their defaults.
-The halves that the reader held are released. A line or packet still
-offered by the writer is taken after the reset. From release 1.3 a core
-reset also loses every packet that the reader has taken but not yet read,
-and the rest of one that it is reading. The table entries that such a
-packet wrote before the reset keep their new values, and the rest keep
-their old ones. A packet taken less than one ``cam_clk`` cycle before the
-core reset reaches the reader's logic (the third ``core_clk`` edge that
-samples ``core_rst_n`` low, or the fall in test mode) may be either lost or
-kept. The writer drops the offer only after a ``cam_clk`` edge has sampled
-the take, so if none has, the packet is still offered after the release
-and is taken again and applied. In functional mode this band covers a reset
-that reaches the logic on the take's edge or up to two ``core_clk`` edges
-after it. After a core reset, resend the whole core configuration,
-registers and tables, before the next frame, which covers both outcomes.
+The halves that the reader held are released. A line or packet still offered
+by the writer is taken after the reset. From release 1.3 a core reset also
+loses every packet that the reader has taken but not yet read, and the rest
+of one that it is reading. The table entries that such a packet wrote before
+the reset keep their new values, and the rest keep their old ones. A line or
+packet taken less than one ``cam_clk`` cycle before the core reset reaches
+the reader's logic (the third ``core_clk`` edge that samples ``core_rst_n``
+low, or the fall in test mode) may be either lost or kept. The writer drops
+the offer only after a ``cam_clk`` edge has sampled the take, so if none
+has, it is still offered after the release and is taken again, a line to be
+read whole and a packet to be applied. In functional mode this band covers a
+reset that reaches the logic on the take's edge or up to two ``core_clk``
+edges after it. After a core reset, resend the whole core configuration,
+registers and tables, starting at least 2,176 core cycles after the release
+and before the next frame, which covers both outcomes.
 
 Test mode is left with the resets asserted: hold ``cam_rst_n`` and
 ``core_rst_n`` low, lower ``test_mode``, and release the resets at least

@@ -76,11 +76,11 @@ For ``k = 0 .. T-1`` the tap is
 * ``tap_k = 0`` otherwise,
 
 and the interpolated sample is ``y = sat_16(round_(W-2)(sum_k w_k * tap_k))``,
-in the same units as ``s``. PHASE entry ``ph`` holds the weights for a sample
-position ``ph/64`` of a pixel past the window's reference pixel (``base + T/2 -
-1`` for an even ``T``, ``base + (T - 1)/2`` for an odd one). The tables in
+in the same units as ``s``. PHASE entry ``ph`` holds the weights for the sample
+position ``base + T/2 - 1 + ph/64``, with ``T/2`` not rounded, so for an odd
+``T`` phase 32 falls on the pixel ``base + (T - 1)/2``. The tables in
 ``model/`` are a Kaiser-windowed sinc whose weights at each phase sum to exactly
-1.0, so phase 0 passes a sample through unchanged.
+1.0, so phase 0 (32 for an odd ``T``) passes a sample through unchanged.
 
 Dispersion
 ~~~~~~~~~~

@@ -50,7 +50,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# resets: two-stage synchronizers in functional mode
+# resets: three-stage synchronizers in functional mode
 [[crossing]]
 scheme = "reset"
 from = ["cam_rst_n", "core_rst_n"]
