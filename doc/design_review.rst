@@ -386,12 +386,12 @@ them.
        dropped-packet state. Release 1.3's interface said that such a packet
        is kept from 6 cam cycles on and taken after the core reset.
      - medium
-     - The interface (release 1.3.1) states that the take needs the core
-       out of reset, gives the core edge from which the offer is sampled
-       after the release, and asks the sender to send the core
-       configuration after ``core_rst_n`` is released, or to resend it after
-       any cam reset that came while the core was held. The hardware is
-       unchanged.
+     - The interface states that the take needs the core out of reset,
+       gives the core edge from which the offer is sampled after the
+       release, and asks the sender to send the core configuration starting
+       at least 2,176 core cycles after ``core_rst_n`` is released, or to
+       resend it after any cam reset that came while the core was held. The
+       hardware is unchanged.
      - ``packet_reset_tb.sv``: the case above in both modes, the same with
        the core released before the cam reset, and a sweep of the cam reset
        across the core's release in thirds of a cam cycle, at both grades.

@@ -321,8 +321,9 @@ configuration again after every cam reset, before the next frame. Release
 only within a few cycles of its last word, which ``doc/interface.rst``
 states under Resets with the sender's rule. Release 1.3 adds two rules that
 also hold for the earlier releases and cost them nothing: after a core
-reset, send the whole core configuration again, and keep the spacing of 544
-(522) cam cycles between starts across a cam reset.
+reset, send the whole core configuration again, starting at least 2,176
+core cycles after the release, and keep the spacing of 544 (522) cam cycles
+between starts across a cam reset.
 
 Interface correction: releases 1.0 to 1.3
 -----------------------------------------
@@ -333,8 +334,9 @@ before. What the earlier statements got wrong:
 
 * A packet sent while the core is held in reset is not taken until the
   core's release, so a cam reset before the release loses it in every
-  release. Send the core configuration after ``core_rst_n`` is released, and
-  resend it after any cam reset that came while the core was held.
+  release. Send the core configuration starting at least 2,176 core cycles
+  after ``core_rst_n`` is released, and resend it after any cam reset that
+  came while the core was held.
 * Release 1.3's loss window at a cam reset was given in whole cam cycles from
   the pins, which holds at one phase of the fall only. It is now counted in
   ``cam_clk`` edges, with a band of one edge in test mode where either
@@ -342,8 +344,8 @@ before. What the earlier statements got wrong:
 * A core reset that reaches the reader less than one ``cam_clk`` cycle after
   it takes a packet can leave the packet offered, so the packet is taken
   again after the release and applied, where release 1.3's statement had it
-  lost. Resending the whole core configuration after a core reset, as
-  before, covers both outcomes.
+  lost. Resending the whole core configuration after a core reset, starting
+  at least 2,176 core cycles after the release, covers both outcomes.
 
 Fill and density
 ----------------

@@ -233,11 +233,11 @@ it in the same way. In functional mode the core logic leaves reset on the
 third ``core_clk`` edge that samples ``core_rst_n`` high, the offer is
 sampled from the fourth such edge on, and the packet is taken on the sixth.
 In test mode the first ``core_clk`` edge after the rise of ``core_rst_n``
-samples the offer. Send the core configuration after ``core_rst_n`` is
-released, and resend it after any cam reset that came while the core was
-held in reset. Releases 1.0 to 1.2 lose every packet that is offered but
-not yet read when a cam reset comes (see the erratum in the integration
-notes).
+samples the offer. Send the core configuration starting at least 2,176
+core cycles after ``core_rst_n`` is released, and resend it after any cam
+reset that came while the core was held in reset. Releases 1.0 to 1.2 lose
+every packet that is offered but not yet read when a cam reset comes (see
+the erratum in the integration notes).
 
 A core reset alone loses every line in the core pipeline, empties the FIFO,
 holds ``bin_valid`` low and returns the core registers to their defaults.

@@ -550,9 +550,9 @@ both releases.
 Two consequences are visible at the ports and are stated in the interface.
 A core reset now loses a packet that is taken or being read, where an
 offered packet used to survive it, so the sender resends the core
-configuration after a core reset. A half that holds a taken packet stays
-busy through a cam reset, so the start rule of 544 (522) cam cycles counts
-across a cam reset.
+configuration after a core reset, starting at least 2,176 core cycles after
+the release. A half that holds a taken packet stays busy through a cam
+reset, so the start rule of 544 (522) cam cycles counts across a cam reset.
 
 The change is made as an ECO on release 1.2's routed database (release
 1.1's base with the metal fix of R24), which make still rebuilds from the
